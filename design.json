@@ -10,6 +10,7 @@
     "rtl/pix_input.sv",
     "rtl/correction.sv",
     "rtl/predictor.sv",
+    "rtl/tile_cost.sv",
     "rtl/band_buffer.sv",
     "rtl/tile_coder.sv",
     "rtl/ref_port.sv",

@@ -154,13 +154,15 @@ layout run in runs/ that covers it.
    * - M-11 Adder count
      - One adder per predictor cannot do 180 additions in a line of 176 cycles.
      - minor
-     - A second adder takes the tile costs.
+     - The tile costs are now computed in tile order from the band SRAM, 64 additions per tile and
+       predictor with one set of adders.
      - workload
    * - M-12 Band SRAM at the hand-over
      - The fill's last writes meet the coder's first read of the same band SRAM.
      - minor
-     - Line 7 writes no differences, and the last pixel word is written first.
-     - workload
+     - A tile's last word is written in the cycle after its last pixel, and both the tile costs and
+       the coder read a tile's words in order, so word 15 is read at least 50 cycles later.
+     - workload, corner_cases
    * - M-13 Write-back clock stop
      - Stopping the write-back clock on a skipped tile can strand words in its queue.
      - minor

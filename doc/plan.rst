@@ -33,8 +33,8 @@ Every unit gets the ungated ``core_clk`` and its domain reset, and has its own r
    * - Band buffer
      - ``u_band_buffer`` (``band_buffer``)
      - core_clk
-     - packs corrected pixels into the filling band SRAM, fill read of the reference, skip and cost
-       accumulators, per-tile decisions
+     - fill read of the reference, differences and skip flags, difference words into the filling
+       band SRAM, tile costs of coded tiles (``u_tile_cost``), per-tile decisions
    * - Tile coder
      - ``u_tile_coder`` (``tile_coder``)
      - core_clk
@@ -83,15 +83,32 @@ Fill side
   flight and the eight entries never fill.
 - Correction reads one table word for two pixels. Table reads take two cycles in every bank, and
   the prefetch covers that and the bank switch.
-- The band buffer writes four corrected pixels to a word. The skip flags and the cost accumulators
-  run as the band fills, so the decisions of a tile are ready a few cycles after its last pixel.
-- The accumulators work in raster order. The up-neighbour differences of the previous line are kept
-  in spare words 320 to 359 of the filling band SRAM, so the fill makes at most three accesses every
-  four pixels. Line 7 writes no differences and the band's last pixel word is written before the
-  coder's first read of that SRAM.
-- Each predictor has one block-sum adder shared by the 20 tile columns and a second adder for the
-  tile costs, because 160 pixel sums and 20 tile sums (180) do not fit in the 176 cycles of a line.
-  Differences are held in sign and magnitude, so a static scene toggles only the low bits.
+- The band buffer forms each pixel's difference from the reference and its skip flag, and writes
+  four differences to a word of the filling band SRAM at ``{tile, line, half}``, one write every
+  four pixels. Differences are held in sign and magnitude, so a static scene toggles only the low
+  bits. The coder rebuilds each pixel as the reference plus its difference.
+- A tile's skip flag is known with its last pixel. Only then does the tile cost unit read the
+  tile's 16 words back, in tile order, and compute the block sums, Rice parameters and tile costs
+  of every predictor, one pixel a cycle with one set of adders. A skipped tile costs no work, which
+  is most of the saving in a static scene (section Power).
+- Tile t is complete 152 - 8t pixels before the band ends, so with every tile coded the cost of
+  tile t is ready about 64t - 80 cycles after the band end, while the coder reaches it no earlier
+  than 64t + 30. The cost unit finishes a band about 1,130 cycles after its end, before the next
+  band's first tile completes at 1,256.
+- The tile flags are kept for each band SRAM, because the cost unit can still be on one band while
+  the next one completes its first tiles. The cost unit clears a tile's flag as it passes the tile,
+  so a band leaves no flag behind for the band that next fills its SRAM. A new frame drops the
+  flags and decision-ready flags of an unfinished band in its SRAM and starts a new epoch there.
+  Words already requested for that band still run through the pipeline, and a tile that ends with
+  them carries the old epoch, so its decision is dropped. An aborted frame leaves nothing behind.
+- The cost unit reads the next tile's words while the last one is still in its pipeline, and it
+  has the band SRAM before the coder. It keeps pace with one pixel a cycle as long as it loses no
+  more than six cycles a tile, which the fill's writes (one every four pixels, on the filling SRAM
+  only) and the coder's reads (after the band end, on the other SRAM) do not take. The workload
+  run's ``band_cycles`` shows any lag of the decisions.
+- The cost unit and its flags have root gates of their own on the free clock, so they keep
+  running after the frame's last pixel, and the band buffer reports busy until they are done.
+- In a key frame the coder makes no coding read and takes zero as the reference.
 
 Band latency
 ~~~~~~~~~~~~
@@ -131,9 +148,9 @@ Coding side
 
 The band header needs only the skip map and leaves as soon as the band ends. The coder then takes
 one pixel a cycle over the coded tiles, and before each tile it waits for that tile's
-decision-valid flag. Tiles 0 to 18 are decided while line 7 passes, but tile 19 is decided only a
-few cycles after the band's last pixel. Without the flag a band in which only tile 19 is coded
-would reach it with its predictor and Rice parameters still undecided.
+decision-valid flag. A tile completed late in the band is decided up to about 70 cycles after
+the band end. Without the flag a band in which only tile 19 is coded would reach it with its
+predictor and Rice parameters still undecided.
 
 .. list-table:: Coder cycles per band, every tile coded
    :header-rows: 1
@@ -197,8 +214,9 @@ stay free for the coding read to catch up. The coding read of a word always prec
 and band N+1 never shares an address with band N. The write-back clock stops only once its queue is
 empty.
 
-The band SRAMs carry less. The filling one sees at most three accesses every four pixels, 0.75 x
-1,280 / 1,408 = 0.68 a cycle, and the one being coded one read every four pixels.
+The band SRAMs carry less. The fill writes one word every four pixels, and the tile costs and the
+coder each read one word every four pixels of a coded tile, so no band SRAM sees more than three
+accesses every four cycles.
 
 Memories
 --------
@@ -226,7 +244,7 @@ Memories
    * - ``u_band0``, ``u_band1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - channel, R0, facing ``u_ref1`` and ``u_ref2``
-     - one band in tile order (words 0 to 319), up differences (words 320 to 359)
+     - the differences of one band at ``{tile, line, half}`` (words 0 to 319)
 
 Only the table bank of the current pixel is enabled. Every pin of a macro is on one long edge, so
 each macro faces the channel and its wrapper registers the read data at that edge.
@@ -299,9 +317,9 @@ height.
 
 - West of the channel: pixel capture, FIFO and correction, between ``u_tab0``, ``u_tab1`` and
   ``u_tab4``.
-- Centre: band buffer fill and accumulators, near ``u_ref0``, ``u_ref1`` and the band SRAMs.
-- South-east: the coder, between ``u_band0`` and ``u_band1`` above and ``u_ref1`` and ``u_ref2``
-  below.
+- Centre: band buffer fill, near the correction's output.
+- South channel, between the band SRAMs and the south row: tile costs, decisions, tile coder and
+  reference port, which read the band SRAMs from below and the reference SRAMs from above.
 - East: packer and output registers by the east pads.
 - North centre, under the row gap: ring logic. BIST control near the middle.
 
@@ -490,7 +508,8 @@ Clock gating
 
 - Every unit has a root gate (``u_cg_root``). Its enable is computed one cycle ahead and registered
   on the ungated branch, because the root gate sees its clock early and its enable late.
-- The accumulators have one gate per tile column.
+- The tile cost unit has its own root gate and runs only for coded tiles. Each decision register
+  has a gate of its own.
 - The coder, packer and write-back are idle on skipped tiles, and every unit stops between frames.
 - Synthesis adds gates for the remaining enable flops.
 - Every SRAM has ``MEN``, ``REN`` and ``WEN`` low whenever it is idle, which its Liberty prices at

@@ -230,7 +230,6 @@ module band_buffer #(
   assign pixel_magnitude = pixel_sign ? difference_down : difference_up[13:0];
 
   logic        stage0_valid;
-  logic [13:0] stage0_pixel;
   logic        stage0_sign;
   logic [13:0] stage0_magnitude;
   logic        stage0_skip;
@@ -250,7 +249,6 @@ module band_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage0_pixel <= '0;
       stage0_sign <= 1'b0;
       stage0_magnitude <= '0;
       stage0_skip <= 1'b0;
@@ -260,7 +258,6 @@ module band_buffer #(
       stage0_key <= 1'b0;
       stage0_band_last <= 1'b0;
     end else if (accept) begin
-      stage0_pixel <= cor_data;
       stage0_sign <= pixel_sign;
       stage0_magnitude <= pixel_magnitude;
       stage0_skip <= (pixel_magnitude <= threshold_now);
@@ -294,118 +291,21 @@ module band_buffer #(
     .gclk (gclk)
   );
 
-  // STAGE 1: NEIGHBOURS AND PREDICTIONS
-  // Differences travel in sign and magnitude, so a static scene toggles only low bits.
-  function automatic logic signed [14:0] to_signed(input logic [14:0] value);
-    to_signed = value[14] ? -$signed({1'b0, value[13:0]}) : $signed({1'b0, value[13:0]});
-  endfunction
-
+  // SKIP MAP
   logic [4:0]  stage0_tile;
   logic [2:0]  stage0_tile_column;
   logic [1:0]  stage0_lane;
   logic [5:0]  stage0_group;
-  logic [14:0] stage0_difference;
-  logic [14:0] up_word [4];
-  logic [14:0] up_last;
-  logic [14:0] left_last;
-  logic [14:0] left_value;
-  logic [14:0] up_value;
-  logic [14:0] upleft_value;
-  logic [63:0] fill_rdata;
+  logic [19:0] skip_running;
+  logic        tile_last;
+  logic        tile_skip;
 
   assign stage0_tile = stage0_column[7:3];
   assign stage0_tile_column = stage0_column[2:0];
   assign stage0_lane = stage0_column[1:0];
   assign stage0_group = stage0_column[7:2];
-  assign stage0_difference = {stage0_sign, stage0_magnitude};
-  assign fill_rdata = stage0_sram ? band1_rdata : band0_rdata;
-
-  always_comb begin
-    left_value = '0;
-    up_value = '0;
-    upleft_value = '0;
-    if (stage0_tile_column != 3'd0) begin
-      left_value = left_last;
-    end
-    if (stage0_line != 3'd0) begin
-      up_value = up_word[stage0_lane];
-    end
-    if ((stage0_line != 3'd0) && (stage0_tile_column != 3'd0)) begin
-      upleft_value = (stage0_lane == 2'd0) ? up_last : up_word[stage0_lane - 2'd1];
-    end
-  end
-
-  // The previous line's word for the next group was read at this group's first pixel and sits
-  // in the wrapper's read register until the next read, so it is taken at the last pixel.
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        up_word[i] <= '0;
-      end
-      up_last <= '0;
-      left_last <= '0;
-    end else if (stage0_valid) begin
-      left_last <= stage0_difference;
-      if (stage0_lane == 2'd3) begin
-        up_last <= up_word[3];
-        for (int i = 0; i < 4; i++) begin
-          up_word[i] <= {fill_rdata[16*i+15], fill_rdata[16*i +: 14]};
-        end
-      end
-    end
-  end
-
-  logic signed [14:0] prediction [NUM_PREDICTORS];
-
-  for (genvar n = 0; n < NUM_PREDICTORS; n++) begin : gen_predictor
-    predictor #(
-      .NUM_PREDICTORS (NUM_PREDICTORS)
-    ) u_predictor (
-      .select     (3'(n)),
-      .left       (to_signed(left_value)),
-      .up         (to_signed(up_value)),
-      .upleft     (to_signed(upleft_value)),
-      .prediction (prediction[n])
-    );
-  end
-
-  logic               stage1_valid;
-  logic signed [14:0] stage1_difference;
-  logic signed [14:0] stage1_prediction [NUM_PREDICTORS];
-  logic [4:0]         stage1_tile;
-  logic [2:0]         stage1_line;
-  logic [2:0]         stage1_tile_column;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= stage0_valid;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_difference <= '0;
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage1_prediction[n] <= '0;
-      end
-      stage1_tile <= '0;
-      stage1_line <= '0;
-      stage1_tile_column <= '0;
-    end else if (stage0_valid) begin
-      stage1_difference <= to_signed(stage0_difference);
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage1_prediction[n] <= prediction[n];
-      end
-      stage1_tile <= stage0_tile;
-      stage1_line <= stage0_line;
-      stage1_tile_column <= stage0_tile_column;
-    end
-  end
-
-  // SKIP MAP
-  logic [19:0] skip_running;
+  assign tile_last = stage0_valid && (stage0_line == 3'd7) && (stage0_tile_column == 3'd7);
+  assign tile_skip = skip_running[stage0_tile] && stage0_skip && !stage0_key;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -417,8 +317,8 @@ module band_buffer #(
       end else begin
         skip_running[stage0_tile] <= skip_running[stage0_tile] && stage0_skip;
       end
-      if ((stage0_line == 3'd7) && (stage0_tile_column == 3'd7)) begin
-        skip_map[stage0_tile] <= skip_running[stage0_tile] && stage0_skip && !stage0_key;
+      if (tile_last) begin
+        skip_map[stage0_tile] <= tile_skip;
       end
     end
   end
@@ -433,51 +333,25 @@ module band_buffer #(
     end
   end
 
-  // PIXEL AND DIFFERENCE WORDS
-  // Line 7 writes no differences, so the band's last write is its pixel word.
-  logic [15:0] pixel_lanes [3];
+  // DIFFERENCE WORDS
+  // Every line of the band is kept as differences in sign and magnitude, four to a word at
+  // {tile, line, half}. The tile costs and the coder both read them back.
   logic [15:0] difference_lanes [3];
-  logic        pixel_pending;
-  logic [63:0] pixel_data;
-  logic [8:0]  pixel_address;
-  logic        pixel_sram;
   logic        difference_pending;
   logic [63:0] difference_data;
   logic [8:0]  difference_address;
   logic        difference_sram;
-  logic        pixel_issue;
-  logic        difference_issue;
-  logic [15:0] stage0_pixel_lane;
   logic [15:0] stage0_difference_lane;
 
-  assign stage0_pixel_lane = {2'b00, stage0_pixel};
   assign stage0_difference_lane = {stage0_sign, 1'b0, stage0_magnitude};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
-        pixel_lanes[i] <= '0;
         difference_lanes[i] <= '0;
       end
     end else if (stage0_valid && (stage0_lane != 2'd3)) begin
-      pixel_lanes[stage0_lane] <= stage0_pixel_lane;
       difference_lanes[stage0_lane] <= stage0_difference_lane;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      pixel_pending <= 1'b0;
-      pixel_data <= '0;
-      pixel_address <= '0;
-      pixel_sram <= 1'b0;
-    end else if (stage0_valid && (stage0_lane == 2'd3)) begin
-      pixel_pending <= 1'b1;
-      pixel_data <= {stage0_pixel_lane, pixel_lanes[2], pixel_lanes[1], pixel_lanes[0]};
-      pixel_address <= {stage0_tile, stage0_line, stage0_group[0]};
-      pixel_sram <= stage0_sram;
-    end else if (pixel_issue) begin
-      pixel_pending <= 1'b0;
     end
   end
 
@@ -487,56 +361,79 @@ module band_buffer #(
       difference_data <= '0;
       difference_address <= '0;
       difference_sram <= 1'b0;
-    end else if (stage0_valid && (stage0_lane == 2'd3) && (stage0_line != 3'd7)) begin
+    end else if (stage0_valid && (stage0_lane == 2'd3)) begin
       difference_pending <= 1'b1;
       difference_data <= {stage0_difference_lane, difference_lanes[2], difference_lanes[1], difference_lanes[0]};
-      difference_address <= DIFFERENCE_BASE + {3'b000, stage0_group};
+      difference_address <= {stage0_tile, stage0_line, stage0_group[0]};
       difference_sram <= stage0_sram;
-    end else if (difference_issue) begin
+    end else begin
       difference_pending <= 1'b0;
     end
   end
 
+  // TILE COSTS
+  logic        cost_read_req;
+  logic        cost_read_sram;
+  logic [8:0]  cost_read_addr;
+  logic        cost_read_grant;
+  logic        decision_write;
+  logic        decision_write_sram;
+  logic [4:0]  decision_write_tile;
+  logic [2:0]  decision_write_predictor;
+  logic [15:0] decision_write_params;
+  logic        cost_busy;
+  logic        frame_restart;
+
+  assign frame_restart = accept && cor_first;
+
+  tile_cost #(
+    .NUM_PREDICTORS (NUM_PREDICTORS)
+  ) u_tile_cost (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .test_mode                (test_mode),
+    .complete                 (tile_last),
+    .complete_tile            (stage0_tile),
+    .complete_sram            (stage0_sram),
+    .complete_skip            (tile_skip),
+    .restart                  (frame_restart),
+    .restart_sram             (fill_sram),
+    .read_req                 (cost_read_req),
+    .read_sram                (cost_read_sram),
+    .read_addr                (cost_read_addr),
+    .read_grant               (cost_read_grant),
+    .band0_rdata              (band0_rdata),
+    .band1_rdata              (band1_rdata),
+    .decision_write           (decision_write),
+    .decision_write_sram      (decision_write_sram),
+    .decision_write_tile      (decision_write_tile),
+    .decision_write_predictor (decision_write_predictor),
+    .decision_write_params    (decision_write_params),
+    .busy                     (cost_busy)
+  );
+
   // BAND SRAM PORTS
-  // The filling side gets at most three accesses every four pixels and goes first. The coder
-  // reads the other SRAM and waits only for the filling band's last pixel word.
-  logic       read_now;
-  logic [8:0] read_address;
-  logic       fill_access;
-  logic       fill_target;
-  logic       fill_write;
-  logic [8:0] fill_address;
+  // The fill's writes go first, then the tile costs, then the coder, which is at least a tile
+  // behind the costs.
+  logic fill_access;
 
-  assign read_now = stage0_valid && (stage0_lane == 2'd0) && ((stage0_group == 6'(LAST_GROUP)) ? (stage0_line != 3'd7) : (stage0_line != 3'd0));
-  assign read_address = (stage0_group == 6'(LAST_GROUP)) ? DIFFERENCE_BASE : (DIFFERENCE_BASE + {3'b000, stage0_group} + 9'd1);
-  assign pixel_issue = !read_now && pixel_pending;
-  assign difference_issue = !read_now && !pixel_pending && difference_pending;
-  assign fill_access = read_now || pixel_pending || difference_pending;
-  assign fill_write = !read_now;
-
-  always_comb begin
-    if (read_now) begin
-      fill_target = stage0_sram;
-      fill_address = read_address;
-    end else if (pixel_pending) begin
-      fill_target = pixel_sram;
-      fill_address = pixel_address;
-    end else begin
-      fill_target = difference_sram;
-      fill_address = difference_address;
-    end
-  end
-
-  assign coder_read_grant = coder_read_req && !(fill_access && (fill_target == coder_read_sram));
+  assign fill_access = difference_pending;
+  assign cost_read_grant = cost_read_req && !(fill_access && (difference_sram == cost_read_sram));
+  assign coder_read_grant = coder_read_req && !(fill_access && (difference_sram == coder_read_sram))
+                            && !(cost_read_req && (cost_read_sram == coder_read_sram));
 
   logic        access0;
   logic        access1;
+  logic        cost0;
+  logic        cost1;
   logic        coder0;
   logic        coder1;
   logic [63:0] port_wdata;
 
-  assign access0 = fill_access && !fill_target;
-  assign access1 = fill_access && fill_target;
+  assign access0 = fill_access && !difference_sram;
+  assign access1 = fill_access && difference_sram;
+  assign cost0 = cost_read_grant && !cost_read_sram;
+  assign cost1 = cost_read_grant && cost_read_sram;
   assign coder0 = coder_read_grant && !coder_read_sram;
   assign coder1 = coder_read_grant && coder_read_sram;
 
@@ -545,10 +442,10 @@ module band_buffer #(
       band0_req <= 1'b0;
       band0_we <= 1'b0;
       band0_addr <= '0;
-    end else if (access0 || coder0 || band0_req) begin
-      band0_req <= access0 || coder0;
-      band0_we <= access0 && fill_write;
-      band0_addr <= access0 ? fill_address : coder_read_addr;
+    end else if (access0 || cost0 || coder0 || band0_req) begin
+      band0_req <= access0 || cost0 || coder0;
+      band0_we <= access0;
+      band0_addr <= access0 ? difference_address : (cost0 ? cost_read_addr : coder_read_addr);
     end
   end
 
@@ -557,19 +454,17 @@ module band_buffer #(
       band1_req <= 1'b0;
       band1_we <= 1'b0;
       band1_addr <= '0;
-    end else if (access1 || coder1 || band1_req) begin
-      band1_req <= access1 || coder1;
-      band1_we <= access1 && fill_write;
-      band1_addr <= access1 ? fill_address : coder_read_addr;
+    end else if (access1 || cost1 || coder1 || band1_req) begin
+      band1_req <= access1 || cost1 || coder1;
+      band1_we <= access1;
+      band1_addr <= access1 ? difference_address : (cost1 ? cost_read_addr : coder_read_addr);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_wdata <= '0;
-    end else if (pixel_issue) begin
-      port_wdata <= pixel_data;
-    end else if (difference_issue) begin
+    end else if (fill_access) begin
       port_wdata <= difference_data;
     end
   end
@@ -577,288 +472,13 @@ module band_buffer #(
   assign band0_wdata = port_wdata;
   assign band1_wdata = port_wdata;
 
-  // STAGE 2: MAPPED RESIDUALS
-  logic [15:0] mapped [NUM_PREDICTORS];
-
-  for (genvar n = 0; n < NUM_PREDICTORS; n++) begin : gen_mapped
-    logic signed [15:0] residual;
-
-    assign residual = 16'(stage1_difference) - 16'(stage1_prediction[n]);
-    assign mapped[n] = {residual[14:0], 1'b0} ^ {16{residual[15]}};
-  end
-
-  logic        stage2_valid;
-  logic [15:0] stage2_mapped [NUM_PREDICTORS];
-  logic [4:0]  stage2_tile;
-  logic        stage2_block_first;
-  logic        stage2_block_last;
-  logic [1:0]  stage2_block;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage2_mapped[n] <= '0;
-      end
-      stage2_tile <= '0;
-      stage2_block_first <= 1'b0;
-      stage2_block_last <= 1'b0;
-      stage2_block <= '0;
-    end else if (stage1_valid) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage2_mapped[n] <= mapped[n];
-      end
-      stage2_tile <= stage1_tile;
-      stage2_block_first <= !stage1_line[0] && (stage1_tile_column == 3'd0);
-      stage2_block_last <= stage1_line[0] && (stage1_tile_column == 3'd7);
-      stage2_block <= stage1_line[2:1];
-    end
-  end
-
-  // STAGE 3: BLOCK SUMS
-  // One adder per predictor serves all 20 tile columns, and each column's sums sit behind their
-  // own clock gate. A sum above 2^17 - 1 saturates, which still selects raw.
-  logic [16:0] sum_column [TILES][NUM_PREDICTORS];
-  logic [16:0] sum_next [NUM_PREDICTORS];
-
-  for (genvar n = 0; n < NUM_PREDICTORS; n++) begin : gen_block_sum
-    logic [16:0] sum_old;
-    logic [17:0] sum_full;
-
-    assign sum_old = stage2_block_first ? 17'd0 : sum_column[stage2_tile][n];
-    assign sum_full = {1'b0, sum_old} + {2'b00, stage2_mapped[n]};
-    assign sum_next[n] = sum_full[17] ? SUM_LIMIT : sum_full[16:0];
-  end
-
-  for (genvar t = 0; t < TILES; t++) begin : gen_sum_column
-    logic        sum_clock;
-    logic [16:0] sum_q [NUM_PREDICTORS];
-
-    // Open in reset, like the root gate
-    clock_gate u_cg_sum (
-      .clk  (gclk),
-      .en   (!rst_n || (stage2_valid && (stage2_tile == 5'(t)))),
-      .te   (test_mode),
-      .gclk (sum_clock)
-    );
-
-    always_ff @(posedge sum_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int n = 0; n < NUM_PREDICTORS; n++) begin
-          sum_q[n] <= '0;
-        end
-      end else begin
-        for (int n = 0; n < NUM_PREDICTORS; n++) begin
-          sum_q[n] <= sum_next[n];
-        end
-      end
-    end
-
-    for (genvar n = 0; n < NUM_PREDICTORS; n++) begin : gen_read
-      assign sum_column[t][n] = sum_q[n];
-    end
-  end
-
-  logic        stage3_valid;
-  logic [16:0] stage3_sum [NUM_PREDICTORS];
-  logic [4:0]  stage3_tile;
-  logic [1:0]  stage3_block;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage3_valid <= 1'b0;
-    end else begin
-      stage3_valid <= stage2_valid && stage2_block_last;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage3_sum[n] <= '0;
-      end
-      stage3_tile <= '0;
-      stage3_block <= '0;
-    end else if (stage2_valid && stage2_block_last) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage3_sum[n] <= sum_next[n];
-      end
-      stage3_tile <= stage2_tile;
-      stage3_block <= stage2_block;
-    end
-  end
-
-  // STAGE 4: RICE PARAMETER AND BLOCK COST
-  // k is the number of thresholds 16 << j that the sum exceeds, and 13 means raw. Below 13 the
-  // sum shifted by k is at most 16.
-  logic [3:0] block_param [NUM_PREDICTORS];
-  logic [7:0] block_cost [NUM_PREDICTORS];
-
-  for (genvar n = 0; n < NUM_PREDICTORS; n++) begin : gen_block_cost
-    logic [3:0]  k;
-    logic [4:0]  remainder;
-
-    always_comb begin
-      k = '0;
-      for (int j = 0; j < 13; j++) begin
-        if (stage3_sum[n] > (17'd16 << j)) begin
-          k = k + 4'd1;
-        end
-      end
-    end
-
-    assign remainder = 5'(stage3_sum[n] >> k);
-    assign block_param[n] = (k == 4'd13) ? 4'd15 : k;
-    assign block_cost[n] = (k == 4'd13) ? 8'd224 : ({k + 4'd1, 4'b0000} + {3'b000, remainder});
-  end
-
-  logic       stage4_valid;
-  logic [3:0] stage4_param [NUM_PREDICTORS];
-  logic [7:0] stage4_cost [NUM_PREDICTORS];
-  logic [4:0] stage4_tile;
-  logic [1:0] stage4_block;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage4_valid <= 1'b0;
-    end else begin
-      stage4_valid <= stage3_valid;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage4_param[n] <= '0;
-        stage4_cost[n] <= '0;
-      end
-      stage4_tile <= '0;
-      stage4_block <= '0;
-    end else if (stage3_valid) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage4_param[n] <= block_param[n];
-        stage4_cost[n] <= block_cost[n];
-      end
-      stage4_tile <= stage3_tile;
-      stage4_block <= stage3_block;
-    end
-  end
-
-  // STAGE 5: TILE COSTS
-  // Parameters shift in block by block, so after block 2 the column holds blocks 0 to 2.
-  logic [9:0]  cost_column [TILES][NUM_PREDICTORS];
-  logic [11:0] params_column [TILES][NUM_PREDICTORS];
-  logic [9:0]  cost_next [NUM_PREDICTORS];
-  logic [11:0] params_old [NUM_PREDICTORS];
-
-  for (genvar n = 0; n < NUM_PREDICTORS; n++) begin : gen_tile_cost
-    logic [9:0] cost_old;
-
-    assign cost_old = (stage4_block == 2'd0) ? 10'd0 : cost_column[stage4_tile][n];
-    assign cost_next[n] = cost_old + {2'b00, stage4_cost[n]};
-    assign params_old[n] = params_column[stage4_tile][n];
-  end
-
-  for (genvar t = 0; t < TILES; t++) begin : gen_cost_column
-    logic        cost_clock;
-    logic [9:0]  cost_q [NUM_PREDICTORS];
-    logic [11:0] params_q [NUM_PREDICTORS];
-
-    clock_gate u_cg_cost (
-      .clk  (gclk),
-      .en   (!rst_n || (stage4_valid && (stage4_tile == 5'(t)))),
-      .te   (test_mode),
-      .gclk (cost_clock)
-    );
-
-    always_ff @(posedge cost_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int n = 0; n < NUM_PREDICTORS; n++) begin
-          cost_q[n] <= '0;
-          params_q[n] <= '0;
-        end
-      end else begin
-        for (int n = 0; n < NUM_PREDICTORS; n++) begin
-          cost_q[n] <= cost_next[n];
-          params_q[n] <= {params_q[n][7:0], stage4_param[n]};
-        end
-      end
-    end
-
-    for (genvar n = 0; n < NUM_PREDICTORS; n++) begin : gen_read
-      assign cost_column[t][n] = cost_q[n];
-      assign params_column[t][n] = params_q[n];
-    end
-  end
-
-  logic        stage5_valid;
-  logic [9:0]  stage5_total [NUM_PREDICTORS];
-  logic [15:0] stage5_params [NUM_PREDICTORS];
-  logic [4:0]  stage5_tile;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage5_valid <= 1'b0;
-    end else begin
-      stage5_valid <= stage4_valid && (stage4_block == 2'd3);
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage5_total[n] <= '0;
-        stage5_params[n] <= '0;
-      end
-      stage5_tile <= '0;
-    end else if (stage4_valid && (stage4_block == 2'd3)) begin
-      for (int n = 0; n < NUM_PREDICTORS; n++) begin
-        stage5_total[n] <= cost_next[n];
-        stage5_params[n] <= {params_old[n], stage4_param[n]};
-      end
-      stage5_tile <= stage4_tile;
-    end
-  end
-
-  // STAGE 6: PREDICTOR CHOICE
-  // All pairs of tile costs are compared in parallel rather than in a chain, to leave time for
-  // the broadcast to the 20 tile columns. Predictor n wins against a lower n only when strictly
-  // cheaper, which keeps ties on the lowest n and makes the choice one-hot.
-  logic [NUM_PREDICTORS-1:0] chosen;
-  logic [2:0]                best;
-  logic [15:0]               best_params;
-
-  always_comb begin
-    for (int n = 0; n < NUM_PREDICTORS; n++) begin
-      chosen[n] = 1'b1;
-      for (int m = 0; m < n; m++) begin
-        chosen[n] = chosen[n] && (stage5_total[n] < stage5_total[m]);
-      end
-      for (int m = n + 1; m < NUM_PREDICTORS; m++) begin
-        chosen[n] = chosen[n] && !(stage5_total[m] < stage5_total[n]);
-      end
-    end
-  end
-
-  always_comb begin
-    best = '0;
-    best_params = '0;
-    for (int n = 0; n < NUM_PREDICTORS; n++) begin
-      best = best | ({3{chosen[n]}} & 3'(n));
-      best_params = best_params | ({16{chosen[n]}} & stage5_params[n]);
-    end
-  end
-
+  // DECISIONS
+  // Each tile's decision is kept until the coder takes it. The ready flags are kept for each band
+  // SRAM, so that a frame that restarts in one SRAM drops the flags of its unfinished band without
+  // touching the band that the coder reads from the other.
   logic [2:0]  decision_predictor_q [TILES];
   logic [15:0] decision_params_q [TILES];
-  logic [19:0] decision_ready;
+  logic [19:0] decision_ready [2];
 
   for (genvar t = 0; t < TILES; t++) begin : gen_decision
     logic        decision_clock;
@@ -866,8 +486,8 @@ module band_buffer #(
     logic [15:0] params_q;
 
     clock_gate u_cg_decision (
-      .clk  (gclk),
-      .en   (!rst_n || (stage5_valid && (stage5_tile == 5'(t)))),
+      .clk  (clk),
+      .en   (!rst_n || (decision_write && (decision_write_tile == 5'(t)))),
       .te   (test_mode),
       .gclk (decision_clock)
     );
@@ -877,8 +497,8 @@ module band_buffer #(
         predictor_q <= '0;
         params_q <= '0;
       end else begin
-        predictor_q <= best;
-        params_q <= best_params;
+        predictor_q <= decision_write_predictor;
+        params_q <= decision_write_params;
       end
     end
 
@@ -886,16 +506,29 @@ module band_buffer #(
     assign decision_params_q[t] = params_q;
   end
 
-  // The coder clears a tile's flag when it passes the tile, coded or skipped.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ready_clock;
+
+  clock_gate u_cg_ready (
+    .clk  (clk),
+    .en   (!rst_n || frame_restart || decision_write || decision_take),
+    .te   (test_mode),
+    .gclk (ready_clock)
+  );
+
+  always_ff @(posedge ready_clock or negedge rst_n) begin
     if (!rst_n) begin
-      decision_ready <= '0;
+      decision_ready[0] <= '0;
+      decision_ready[1] <= '0;
     end else begin
-      for (int t = 0; t < TILES; t++) begin
-        if (stage5_valid && (stage5_tile == 5'(t))) begin
-          decision_ready[t] <= 1'b1;
-        end else if (decision_take && (decision_tile == 5'(t))) begin
-          decision_ready[t] <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        for (int t = 0; t < TILES; t++) begin
+          if (frame_restart && (fill_sram == 1'(s))) begin
+            decision_ready[s][t] <= 1'b0;
+          end else if (decision_write && (decision_write_sram == 1'(s)) && (decision_write_tile == 5'(t))) begin
+            decision_ready[s][t] <= 1'b1;
+          end else if (decision_take && (coder_read_sram == 1'(s)) && (decision_tile == 5'(t))) begin
+            decision_ready[s][t] <= 1'b0;
+          end
         end
       end
     end
@@ -907,20 +540,20 @@ module band_buffer #(
     decision_predictor = '0;
     decision_params = '0;
     if (decision_tile < 5'(TILES)) begin
-      decision_valid = decision_ready[decision_tile];
+      decision_valid = decision_ready[coder_read_sram][decision_tile];
       decision_predictor = decision_predictor_q[decision_tile];
       decision_params = decision_params_q[decision_tile];
     end
   end
 
   // BUSY
-  assign pipe_busy = stage0_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid || stage5_valid || pixel_pending || difference_pending;
+  assign pipe_busy = stage0_valid || difference_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dp_busy <= 1'b0;
     end else begin
-      dp_busy <= frame_active || pipe_busy || coder_busy || packer_busy || ref_busy;
+      dp_busy <= frame_active || pipe_busy || cost_busy || coder_busy || packer_busy || ref_busy;
     end
   end
 

@@ -448,18 +448,57 @@ module tile_coder #(
   assign code_pop = word_last && !key;
 
   // WRITE-BACK
-  assign wb_push = word_last;
+  // Band words hold the differences in sign and magnitude, so each pixel is the reference plus
+  // its difference. Key frames code against zero. The word goes to the reference port one cycle
+  // after its last pixel, which keeps the sums off the band queue's read path; pushes are at
+  // least four cycles apart, so the full flag seen at the last pixel still holds.
+  logic        wb_pending;
+  logic [8:0]  wb_address;
+  logic [63:0] wb_differences;
+  logic [55:0] wb_references;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_pending <= 1'b0;
+    end else begin
+      wb_pending <= word_last;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_address <= '0;
+      wb_differences <= '0;
+      wb_references <= '0;
+    end else if (word_last) begin
+      wb_address <= {consume_tile, consume_word};
+      wb_differences <= band_word;
+      for (int i = 0; i < 4; i++) begin
+        wb_references[14*i +: 14] <= key ? 14'd0 : code_data[16*i +: 14];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : gen_wb_pixel
+    logic [13:0] reference_lane;
+    logic [13:0] magnitude_lane;
+
+    assign reference_lane = wb_references[14*i +: 14];
+    assign magnitude_lane = wb_differences[16*i +: 14];
+    assign wb_data[16*i +: 16] = {2'b00, wb_differences[16*i+15] ? (reference_lane - magnitude_lane) : (reference_lane + magnitude_lane)};
+  end
+
+  assign wb_push = wb_pending;
   assign wb_band = band_number;
-  assign wb_word = {consume_tile, consume_word};
-  assign wb_data = band_word;
+  assign wb_word = wb_address;
 
   // STAGE 0: DIFFERENCE
-  logic [13:0] pixel_value;
   logic [13:0] reference_value;
+  logic [15:0] difference_lane;
   logic [3:0]  block_param;
 
-  assign pixel_value = band_word[16*consume_lane +: 14];
   assign reference_value = key ? 14'd0 : code_data[16*consume_lane +: 14];
+  assign difference_lane = band_word[16*consume_lane +: 16];
 
   always_comb begin
     case (consume_word[3:2])
@@ -472,7 +511,7 @@ module tile_coder #(
 
   logic                stage0_valid;
   logic [1:0]          stage0_kind;
-  logic [13:0]         stage0_pixel;
+  logic [13:0]         stage0_reference;
   logic signed [14:0]  stage0_difference;
   logic [2:0]          stage0_row;
   logic [2:0]          stage0_column;
@@ -491,15 +530,15 @@ module tile_coder #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      stage0_pixel <= '0;
+      stage0_reference <= '0;
       stage0_difference <= '0;
       stage0_row <= '0;
       stage0_column <= '0;
       stage0_predictor <= '0;
       stage0_param <= '0;
     end else if (inject_pixel) begin
-      stage0_pixel <= pixel_value;
-      stage0_difference <= $signed({1'b0, pixel_value}) - $signed({1'b0, reference_value});
+      stage0_reference <= reference_value;
+      stage0_difference <= difference_lane[15] ? -$signed({1'b0, difference_lane[13:0]}) : $signed({1'b0, difference_lane[13:0]});
       stage0_row <= consume_word[3:1];
       stage0_column <= {consume_word[0], consume_lane};
       stage0_predictor <= tile_predictor;
@@ -571,7 +610,7 @@ module tile_coder #(
       stage1_prediction <= '0;
       stage1_param <= '0;
     end else if (stage0_pixel_moves) begin
-      stage1_pixel <= stage0_pixel;
+      stage1_pixel <= 14'($signed({1'b0, stage0_reference}) + stage0_difference);
       stage1_difference <= stage0_difference;
       stage1_prediction <= prediction;
       stage1_param <= stage0_param;
