@@ -10,7 +10,7 @@ set utilization 0.53
 set layout_growth 1.5
 set macro_gap 40.0
 set middle_gap 60.0          ;# row gap for the north and south pad nets and the clock trunk
-set coder_depth 200.0        ;# tile coder between the band SRAMs and the south row
+set coder_depth 280.0        ;# tile costs, tile coder and reference port between the band SRAMs and the south row
 set macro_halo 10.0
 set mouth_depth 20.0
 set ring_space 70.0          ;# core ring plus its clearance to the pads

@@ -178,6 +178,20 @@ puts $channel [format "%-16s %8d" ties [count_cells $design_top/t:sg13g2_tie*]]
 close $channel
 puts "logic cells: $logic_cells"
 
+# UNIT NAMES
+# Mapped cells keep their unit in the name, so that floorplan regions and
+# power reports can select a unit's logic and not only its registers.
+foreach unit {
+  u_pix_input u_correction u_tile_cost u_band_buffer u_tile_coder u_ref_port u_bit_packer u_out_port
+  u_reg_ring u_mem_bist u_tab0 u_tab1 u_tab2 u_tab3 u_tab4 u_ref0 u_ref1 u_ref2 u_band0 u_band1
+} {
+  set prefix u_core.$unit
+  if {$unit eq "u_tile_cost"} {
+    set prefix u_core.u_band_buffer.$unit
+  }
+  yosys rename -enumerate -pattern "$prefix.cell_%" $design_top/c:*$unit.*
+}
+
 # NETLIST
 set no_scan [split [string trim [tee -q -s result.string select -list $design_top/a:fsc_no_scan]] "\n"]
 set channel [open $build_dir/1_synth.no_scan w]
