@@ -47,7 +47,7 @@ if {$step eq "tree"} {
   # TREE
   # Liberty limits every net to a fanout of 8, clock nets too. Dummy loads
   # stop the builder here (CTS-0118), and the balancing below does their work.
-  clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 400 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
   set_propagated_clock [all_clocks]
@@ -55,6 +55,42 @@ if {$step eq "tree"} {
   detailed_placement
   clock_parasitics
   report_clock_latency -clock core_clk
+
+  # ROOT GATES
+  # The builder hangs every clock gate at a leaf of the root tree, and the
+  # gated branches, up to two gates deep, are then the latest in the tree.
+  # Each gate on a leaf of the core_clk tree moves to the buffer that drives
+  # that leaf, where fanout allows, which takes one buffer stage off its
+  # branch. Gates deeper down stay, since moving them lengthened their wires.
+  set hoisted 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    if {$leaf_net eq "NULL"} {
+      continue
+    }
+    set leaf_driver [$leaf_net getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match clkbuf_leaf_*core_clk* [[$leaf_driver getInst] getName]]} {
+      continue
+    }
+    set parent_net [[[$leaf_driver getInst] findITerm A] getNet]
+    if {[llength [$parent_net getITerms]] > 8} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+    incr hoisted
+    if {[llength [$leaf_net getITerms]] == 1} {
+      set leaf_buffer [$leaf_driver getInst]
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+  puts "$hoisted clock gates moved one level up their tree"
+  clock_parasitics
 
   # FANOUT
   # The builder's upper levels can drive up to 32 loads. Each such net is
@@ -81,7 +117,7 @@ if {$step eq "tree"} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
         -location [list [um $x] [um $y]] -buffer_name fanout_split -net_name fanout_split_net
     }
     incr split
@@ -121,8 +157,14 @@ if {$step eq "tree"} {
     if {$gated_net eq "NULL"} {
       continue
     }
+    # A gate whose branch the builder already starts with a buffer of its own
+    # needs no second one.
+    set gated_loads [expr {[llength [$gated_net getITerms]] - 1}]
+    if {$gated_loads == 1} {
+      continue
+    }
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$gated_net getName] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$gated_net getName] \
       -location [list [um $x] [um $y]] -buffer_name gate_drive_$count -net_name gate_drive_net_$count
     incr count
   }
@@ -234,13 +276,32 @@ if {$step eq "tree"} {
         continue
       }
       set need [expr {round(($latest - 0.6 * $::window - $low) / $::cell_delay)}]
-      set room [expr {int(($latest - $high) / $::cell_delay)}]
+      set room [expr {int(($latest - $high) / $::room_delay)}]
       set cells [expr {min($need, $room)}]
       if {$cells > 0} {
         insert_delay $net $iterm $cells
         incr inserted $cells
       } else {
         incr inserted [delay_early_nodes $below $latest]
+      }
+    }
+
+    # A register that is early on a net whose other loads are not gets a
+    # delay cell of its own.
+    foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set arrival [clock_arrival [sink_pin $iterm] $::balance_clock]
+      if {$arrival eq ""} {
+        continue
+      }
+      set need [expr {round(($latest - 0.6 * $::window - $arrival) / $::cell_delay)}]
+      set room [expr {int(($latest - $arrival) / $::room_delay)}]
+      set cells [expr {min($need, $room)}]
+      if {$cells > 0} {
+        insert_delay $net $iterm $cells
+        incr inserted $cells
       }
     }
     return $inserted
@@ -266,7 +327,11 @@ if {$step eq "tree"} {
       -location [list [um [lindex $location 1]] [um [lindex $location 2]]] -buffer_name $name -net_name ${name}_net
   }
 
-  set cell_delay 0.25
+  # A delay cell takes 0.25 to 0.3 ns, and up to 0.5 ns as the first of a
+  # chain on a slow edge, so the room below the latest register is counted at
+  # the longer figure to avoid pushing a subtree past it.
+  set cell_delay 0.28
+  set room_delay 0.35
   foreach balance_clock {core_clk pix_clk ring_clk} {
     set root [[[clock_pad $balance_clock] findITerm p2c] getNet]
     for {set round 1} {$round <= 5} {incr round} {

@@ -1,5 +1,7 @@
 include = ["signoff/fsc_chip.limits.toml", "signoff/fsc_chip.timing.toml"]
 design = "design.json"
+# The kit's DRC deck on a 4 mm die takes most of an hour.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -18,3 +20,7 @@ model = ["tb/sram_512x64_model.sv"]
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# The kit's extra rules run as at a release, which leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
