@@ -4,7 +4,7 @@
 # joined into build/checks/pending_rows.txt for signoff/pending.
 
 CHECKS_DIR := build/checks
-OWN_CHECKS := scan_shift_sim four_state_sim power_figures gated_flops
+OWN_CHECKS := utilization clock_targets scan_shift_sim four_state_sim power_figures gated_flops
 
 JOIN_ROWS = mkdir -p $(CHECKS_DIR)/rows; \
 	find $(CHECKS_DIR)/rows -name '*.txt' | sort | xargs cat /dev/null > $(CHECKS_DIR)/pending_rows.txt; \
@@ -15,7 +15,13 @@ define own_check
 	@status=0; scripts/$(1) || status=$$?; $(JOIN_ROWS); exit $$status
 endef
 
-.PHONY: own-checks scan-sim four-state power-figures gated-flops pending-rows
+.PHONY: own-checks utilization clock-targets scan-sim four-state power-figures gated-flops pending-rows
+
+utilization:
+	$(call own_check,utilization)
+
+clock-targets:
+	$(call own_check,clock_targets)
 
 scan-sim:
 	$(call own_check,scan_shift_sim)
