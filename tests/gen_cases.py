@@ -146,6 +146,8 @@ def frame(raw, setting, **options):
 
 
 CORNER_THRESHOLD = 5
+CUT_AFTER_TILE = model.BAND_PIXELS + 7 * model.WIDTH + 13 * model.TILE_SIDE + 3   # band 1, 3 pixels past tile 12
+CUT_IN_TILE = 7 * model.WIDTH + 16 * model.TILE_SIDE + 4                            # band 0, inside tile 16
 
 SEGMENTS = {
     "workload": dict(threshold=0, coded_after_key=1.0, frames=[frame(f"walk{index}", "a") for index in range(4)]),
@@ -170,7 +172,12 @@ SEGMENTS = {
         frame("walk3", "b3", abort_at=3 * 160),
         frame("walk4", "b3"),
     ]),
-    "corner": dict(threshold=CORNER_THRESHOLD, frames=[frame(f"corner{index}", "u") for index in range(4)]),
+    "corner": dict(threshold=CORNER_THRESHOLD, frames=[frame(f"corner{index}", "u") for index in range(4)] + [
+        frame("corner4", "u", abort_at=CUT_AFTER_TILE),
+        frame("corner5", "u"),
+        frame("corner4", "u", abort_at=CUT_IN_TILE),
+        frame("corner5", "u"),
+    ]),
 }
 
 
@@ -262,7 +269,39 @@ def corner_frames():
     for band, predictor in ((0, 3), (1, 1)):
         differences = narrow_win(predictor, narrow)
         model.place_tile(third, band, 1, [clamp(500 + value) for value in differences])
-    return [base, first, second, third]
+    return [base, first, second, third] + cut_frames(third)
+
+
+def cut_frames(previous):
+    """A frame cut in the last line of a band, and the key frame that follows it.
+
+    Every tile of the key frame starts with a large value, which sets its first block's parameter to
+    9 or more. Each tile that the cut frame completes differs from its reference by a checkerboard
+    under 60, which keeps that parameter at 8 or less and mostly picks another predictor. A decision
+    or a band SRAM word left over from the cut frame therefore changes the key frame's stream."""
+    generator = random.Random(SEED * 600)
+    fresh = walk_frame(5)
+    cut = list(previous)
+
+    def checkerboard():
+        low, span = generator.randint(12, 14), generator.randint(30, 36)
+        return [low + span * ((position // model.TILE_SIDE + position % model.TILE_SIDE) % 2) + generator.randint(0, 3)
+                for position in range(model.TILE_PIXELS)]
+
+    # band 0: early tiles within the threshold of the key frame, late tiles not
+    for tile in range(model.TILES):
+        if tile < 12:
+            changes = [generator.randint(-2, 2) for _ in range(model.TILE_PIXELS)]
+        else:
+            changes = checkerboard()
+        values = [clamp(fresh[index] + change) for index, change in zip(model.TILE_INDICES[0][tile], changes)]
+        model.place_tile(cut, 0, tile, values)
+
+    # band 1: every tile changed from the previous frame
+    for tile in range(model.TILES):
+        values = [clamp(previous[index] + change) for index, change in zip(model.TILE_INDICES[1][tile], checkerboard())]
+        model.place_tile(cut, 1, tile, values)
+    return [cut, fresh]
 
 
 # OUTPUT FILES
