@@ -243,7 +243,7 @@ Memories
      - reference bands 0 to 5, 6 to 11 and 12 to 14, 320 words a band
    * - ``u_band0``, ``u_band1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - channel, R0, facing ``u_ref1`` and ``u_ref2``
+     - channel, R0, facing ``u_ref0`` and ``u_ref1``
      - the differences of one band at ``{tile, line, half}`` (words 0 to 319)
 
 Only the table bank of the current pixel is enabled. Every pin of a macro is on one long edge, so
@@ -318,8 +318,15 @@ height.
 - West of the channel: pixel capture, FIFO and correction, between ``u_tab0``, ``u_tab1`` and
   ``u_tab4``.
 - Centre: band buffer fill, near the correction's output.
-- South channel, between the band SRAMs and the south row: tile costs, decisions, tile coder and
-  reference port, which read the band SRAMs from below and the reference SRAMs from above.
+- South channel, between the band SRAMs and the south row, 280 um deep: tile costs, decisions,
+  tile coder and reference port, which read the band SRAMs from below and the reference SRAMs from
+  above. The placer finds this place itself. A placement region that held these units there
+  forced the fill side's nets to them round the band row, and global routing then overflowed on
+  Metal4 (run flow_2).
+- The band SRAMs sit in the two middle columns, over ``u_ref0`` and ``u_ref1``. A band SRAM blocks
+  Metal1 to Metal4, and Metal5 runs east to west, so no net crosses it. The nets between the
+  channel and the rest of the core pass at both ends of the band row. With the band row against
+  the east edge they all had to pass its west end, and global routing overflowed there on Metal4.
 - East: packer and output registers by the east pads.
 - North centre, under the row gap: ring logic. BIST control near the middle.
 

@@ -91,6 +91,9 @@ global_connect
 # MACROS
 # Each macro is found by master and wrapper instance. The north row faces south,
 # the south row north, and the band SRAMs face the reference banks below them.
+# The band SRAMs take the two middle columns, so that nets between the south
+# channel and the rest of the core pass at both ends of the band row; with the
+# band row flush to the east edge they all crowded round its west end.
 proc find_macro {wrapper master} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[./\])${wrapper}(\[./\]|\$)" [$inst getName]]} {
@@ -124,8 +127,8 @@ foreach {wrapper master row column orient} {
   u_ref0  RM_IHPSG13_1P_2048x64_c2_bm_bist south 1 MX
   u_ref1  RM_IHPSG13_1P_2048x64_c2_bm_bist south 2 MX
   u_ref2  RM_IHPSG13_1P_2048x64_c2_bm_bist south 3 MX
-  u_band0 RM_IHPSG13_1P_512x64_c2_bm_bist  band  2 R0
-  u_band1 RM_IHPSG13_1P_512x64_c2_bm_bist  band  3 R0
+  u_band0 RM_IHPSG13_1P_512x64_c2_bm_bist  band  1 R0
+  u_band1 RM_IHPSG13_1P_512x64_c2_bm_bist  band  2 R0
 } {
   set inst [find_macro $wrapper $master]
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $row_y($row)] -orientation $orient -exact
@@ -147,8 +150,8 @@ foreach column {0 1 2} {
   create_blockage -soft -region [list $gap_left $north_edge $gap_right $core_top]
   create_blockage -soft -region [list $gap_left $core_bottom $gap_right $south_edge]
 }
-set gap_left [expr {[lindex $column_x 2] + $large_width}]
-set gap_right [lindex $column_x 3]
+set gap_left [expr {[lindex $column_x 1] + $large_width}]
+set gap_right [lindex $column_x 2]
 create_blockage -soft -region [list $gap_left [expr {$band_y - $macro_halo - $mouth_depth}] \
   $gap_right [expr {$band_y + $small_height + $macro_halo + $mouth_depth}]]
 

@@ -84,8 +84,8 @@ array set expected {
   u_ref0  {RM_IHPSG13_1P_2048x64_c2_bm_bist south 1 MX}
   u_ref1  {RM_IHPSG13_1P_2048x64_c2_bm_bist south 2 MX}
   u_ref2  {RM_IHPSG13_1P_2048x64_c2_bm_bist south 3 MX}
-  u_band0 {RM_IHPSG13_1P_512x64_c2_bm_bist  band  2 R0}
-  u_band1 {RM_IHPSG13_1P_512x64_c2_bm_bist  band  3 R0}
+  u_band0 {RM_IHPSG13_1P_512x64_c2_bm_bist  band  1 R0}
+  u_band1 {RM_IHPSG13_1P_512x64_c2_bm_bist  band  2 R0}
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -154,7 +154,7 @@ if {[array size place] == 10} {
       }
     }
   }
-  foreach band {u_band0 u_band1} bank {u_ref1 u_ref2} {
+  foreach band {u_band0 u_band1} bank {u_ref0 u_ref1} {
     set box $place($band)
     set below $place($bank)
     if {[$box xMin] >= [$below xMax] || [$box xMax] <= [$below xMin] || [$box yMin] <= [$below yMax] ||
