@@ -52,7 +52,8 @@ layout run in runs/ that covers it.
      - serious
      - Read data is registered at the macro edge and every read takes two cycles, with the prefetch
        sized for it. BIST compares one cycle later.
-     - runs/place_2.rst (SRAM read paths, func and bist)
+     - runs/place_2.rst (SRAM read paths, func and bist); runs/flow_2.rst (sign-off setup slack of
+       the routed database, extracted, func and bist at the slow corner)
    * - DR-6 Layout cells left out of the budget
      - Hold cells on about 157 inputs per macro, ties for flops without a reset and clock buffers
        at a fanout of 8 add 5,000 to 8,000 cells and 0.2 mm2, raising utilization to 55%.
@@ -60,7 +61,8 @@ layout run in runs/ that covers it.
      - The 31,000 counts synthesized logic cells. Layout is budgeted at 6,000 more cells and 1.0 mm2
        of cells in a 3,280 x 3,010 um core. Macros are clocked slightly early, with delay cells for
        the rest of the hold.
-     - runs/place_2.rst (cell counts and area), clock-tree run, not yet made (SRAM input hold)
+     - runs/place_2.rst (cell counts and area); runs/flow_2.rst (sign-off hold slack at the SRAM
+       inputs, extracted, func and bist at the fast corner, and the macros' lead in the clock report)
    * - DR-7 Pixel clock only during frames
      - After a reset the pixel input waits to sample ``pix_frame_valid`` low. A readout that runs
        ``pix_clk`` only while the frame is valid never gives that edge, so its frames are never
