@@ -73,3 +73,19 @@ reached global or detailed routing.
      - 0
      - deck not finished
      - 
+   * - power_split_2
+     - power estimates at the clock tree on three revisions
+     -
+     -
+     -
+     -
+     -
+     -
+   * - flow_2
+     - full flow to a filled GDS with seal ring, full sign-off and own checks (RTL freeze)
+     - met (func, bist, every corner, extracted)
+     - 0
+     - -1.193 (shift, slow); func and bist met
+     - 0
+     - 0 router violations; kit DRC see record
+     - 

@@ -6,39 +6,49 @@ temperature drift tables, replaces flagged defects, and codes each frame lossles
 previous one in 8x8 tiles, with one of five predictors per tile, Rice codes and a raw fallback. Tiles
 that match the stored frame within a threshold go out as skip flags. The coded stream leaves as
 16-bit words on the east pads, and a serial register ring on the north pads configures the chip.
-The chip has 72 pads around one flat core of about 31,000 logic cells and ten SRAM macros, and runs
-at 88 MHz.
+The chip has 72 pads around one flat core of 26,000 logic cells and ten SRAM macros, and runs at
+88 MHz.
 
-<img src="runs/layout_place.png" width="320" alt="placed chip">
+<img src="runs/layout_final.png" width="320" alt="routed chip">
 
-The picture shows the chip after placement (run place_1): the north row of four correction table
-macros, the south row of the fourth table bank and the three reference banks, and the two band
-buffers in the channel above the south row.
+The picture shows the routed chip of run flow_2: the north row of four correction table macros,
+the south row of the fourth table bank and the three reference banks, and the two band SRAMs in the
+middle columns above ``u_ref0`` and ``u_ref1``, with cell density and wires drawn over them.
 
 ## Status
 
-The design is **not signed off**. The whole RTL passes its testbench, coverage and mutant checks,
-and the flow reaches a routed, filled GDS with seal ring (run cts_route_1). That database misses the
-clock-tree targets and a few picoseconds of setup and hold, and the full sign-off run has not
-passed; the open items stand in `signoff/pending`.
+The design is **not signed off**. `make signoff` builds a routed, filled GDS with seal ring and runs
+the full sign-off and the own checks on it (run flow_2, commit 3d43801). Functional and BIST timing
+pass at every corner, and the bench, coverage, mutants, power, IR drop, routing and crossings pass.
+The open items are shift-mode hold at the pixel inputs, slew and capacitance on some routed nets,
+clock skew after routing and the static-scene power ratio. Each stands in `signoff/pending` with
+its figure.
+
+**RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 88 MHz (11.36 ns), slow corner | WNS +1.015 ns placed (ideal clocks); -0.062 ns routed | place_2, cts_route_1 |
-| Hold | met at slow and fast | -0.089 ns slow, -0.194 ns fast (func), -1.15 ns shift, routed | cts_route_1 |
-| Insertion delay | at most 3.5 ns from the pad | core_clk 3.73 ns routed (3.49 ns after the tree); pix_clk 1.53, ring_clk 1.99 | cts_route_1 |
-| Skew | at most 0.6 ns | core_clk 0.82 ns routed (0.40 ns after the tree) | cts_route_1 |
+| Core clock, setup | 88 MHz (11.36 ns), slow corner | met in func and bist at every corner, extracted (sign-off slack) | flow_2 |
+| Hold | met at slow and fast | met in func and bist; shift -1.193 ns at the pixel inputs: missed | flow_2 |
+| Insertion delay | at most 3.5 ns from the pad | core_clk 3.286 ns, pix_clk 1.394 ns, ring_clk 1.917 ns, extracted | flow_2 |
+| Skew | at most 0.6 ns | core_clk 0.881 ns extracted (0.350 ns at the tree): missed; pix_clk 0.270, ring_clk 0.336 | flow_2 |
 | Band cycles, first to last word | at most 1,408 | 1,310 | bench workload |
 | Band latency, last pixel to first word | at most 16 core cycles | 12 | bench workload |
-| Logic cells (sign-off count) | about 31,000 | 32,034 at NUM_PREDICTORS = 5 | place_2 |
-| Core utilization | 53% | 51.6% | place_2 |
-| Flops behind a clock gate | at least 90% | 98.5% | place_2, scripts/gated_flops |
-| Idle power / full load | at most 15% | 3.8% (estimate, no clock tree) | power_split_1 |
-| Static scene power / full load | at most 50% | 69.5% (estimate, no clock tree): missed | power_split_1 |
-| SRAM idle power / full load | at most 5% each | 2.9% worst (estimate) | power_split_1 |
-| Static IR drop at 1.25 x full load | at most 2% (1.6% at the workload) | 0.35% at the workload on VDD, routed snapshot | signoff_trial_1 |
-| Full-load power | reported | standard cells 26.6 mW, SRAMs 5.2 mW (typical, extracted) | signoff_trial_1 |
-| DRC, LVS | clean | LVS clean on the routed snapshot; DRC not finished | signoff_trial_1 |
+| Logic cells (sign-off count) | about 31,000 | 26,141 at NUM_PREDICTORS = 5 | flow_2 (synthesis) |
+| Core utilization | 53% | 52.5% (cells and macros over the core) | flow_2 |
+| Flops behind a clock gate | at least 90% | 98.0% of 6,015 | flow_2 |
+| Idle power / full load | at most 15% | 2.59 mW, 12.6% | flow_2 |
+| Static scene power / full load | at most 50% | 10.67 mW, 51.8%: missed | flow_2 |
+| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_2 |
+| Full-load power | reported | standard cells 20.60 mW (typical, extracted) | flow_2 |
+| Static IR drop at 1.25 x full load | at most 2% (1.6% at the workload) | passes sign-off's ir check; 0.91% on VDD at the BIST activity | flow_2 |
+| Scan chains | four, shift on the final netlist | 1,499, 1,500, 1,500 and 1,500 flops shift through | flow_2 |
+| DRC, LVS | clean | LVS clean; DRC main decks clean but for the bond pads' noted Pad.fR markers, density deck pending | flow_2 |
+
+The cell count fell from 32,034 to 26,141 when the tile costs moved behind the skip decision
+(runs/power_split_2.rst): one set of cost adders replaced the registers and adders of 20 tile
+columns. Sign-off's own figures are in `build/signoff/fsc_chip/` after a run.
 
 ## Repository
 
@@ -68,6 +78,9 @@ off.
   run on the placed database, and the floorplan check.
 - `make place report` builds the flow to a placed database in `build/flow/` and reports timing in
   every mode.
-- `make signoff` runs the full sign-off.
+- `make signoff` rebuilds every stage to the GDS and the hand-off views, then runs the sign-off
+  command and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
+  power figures, gated flops). The memory BIST of all ten macros on the final netlist is the
+  sign-off command's gate-level simulation of the bench's bist run.
 
 `build/` is a work folder and is not committed.
