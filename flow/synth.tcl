@@ -179,7 +179,7 @@ close $channel
 puts "logic cells: $logic_cells"
 
 # UNIT NAMES
-# Mapped cells keep their unit in the name, so that floorplan regions and
+# Mapped cells keep their unit in the name, so that placement queries and
 # power reports can select a unit's logic and not only its registers.
 foreach unit {
   u_pix_input u_correction u_tile_cost u_band_buffer u_tile_coder u_ref_port u_bit_packer u_out_port

@@ -21,8 +21,9 @@ The design is **not signed off**. `make signoff` builds a routed, filled GDS wit
 the full sign-off and the own checks on it (run flow_2, commit 3d43801). Functional and BIST timing
 pass at every corner, and the bench, coverage, mutants, power, IR drop, routing and crossings pass.
 The open items are shift-mode hold at the pixel inputs, slew and capacitance on some routed nets,
-clock skew after routing and the static-scene power ratio. Each stands in `signoff/pending` with
-its figure.
+clock skew after routing, the static-scene power ratio, two hard-reset runs that fail on the
+netlists though they pass on the RTL, and the sign-off's comparison of the netlist with the RTL.
+Each stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
