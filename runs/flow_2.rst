@@ -109,13 +109,25 @@ Sign-off
      - 20 of 24; ``hard_reset`` with seeds 3 and 9 fails on both the synthesized and the final
        netlist from every start: after the eighth ``rst_n`` pulse in a frame, with ``pix_clk``
        stopped, the east pads send a stream of one-word bands and the bench stops on a BIST enable
-       change at ``u_band1``. The same runs pass on the RTL. The cause is not found yet.
+       change at ``u_band1``. The same runs pass on the RTL. The likely cause, not yet confirmed by
+       a trace, is the run's last part, which takes the chip into test mode and pulses
+       ``scan_en`` for 40 cycles: on a netlist that shifts random data through the scan chains,
+       which the RTL does not have, so the chip then runs from that state until the next
+       ``rst_n``. The words it sends are not expected by the bench, and the wrappers let the
+       shifted BIST enable toggle the SRAMs against their datasheet rule. The wrappers should
+       hold the SRAM enables low in test mode, which is an RTL change that this failing test
+       justifies.
    * - rtl
      - open
      - 2,691 of 5,599 registers' next states differ from the RTL, starting at
        ``u_core.u_band_buffer.band0_addr[0]``, while equiv proves the final netlist equal to the
        synthesized one. The trial of the previous revision showed the same kind of mismatch
-       (3,017 registers), so synthesis rather than the layout is the suspect; not yet traced.
+       (3,017 registers), so synthesis rather than the layout is the suspect. Synthesis ties the
+       test enable of every inferred clock gate to ``test_mode``, which the RTL lacks, and the
+       check held only ``scan_en`` low. With ``test_mode = 0`` added to ``[[inserted]]``, the check
+       run alone (``--only rtl``) gives 912 of 6,014 registers differing, from
+       ``u_core.u_ref_port.code_count[0]``, with 691 unmatched and 57 undecided; the rest is not
+       yet traced.
    * - lvs
      - pass
      - 25 of 25 items

@@ -106,7 +106,7 @@ reason = "soft reset in the core clock, asserted asynchronously on the pixel sid
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted in layout, and functional mode holds scan_en low"
+reason = "scan flops and chains are inserted in layout and the inferred clock gates get test_mode on their test enable in synthesis; functional mode holds scan_en and test_mode low"
