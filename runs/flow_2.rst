@@ -126,8 +126,12 @@ Sign-off
        test enable of every inferred clock gate to ``test_mode``, which the RTL lacks, and the
        check held only ``scan_en`` low. With ``test_mode = 0`` added to ``[[inserted]]``, the check
        run alone (``--only rtl``) gives 912 of 6,014 registers differing, from
-       ``u_core.u_ref_port.code_count[0]``, with 691 unmatched and 57 undecided; the rest is not
-       yet traced.
+       ``u_core.u_ref_port.code_count[0]``, with 691 unmatched and 57 undecided. Most unmatched
+       registers are register arrays (``u_correction.slot_data``, ``u_tile_coder.row_buffer``)
+       whose names the mapping changed, and the coder registers that differ all follow
+       ``consume_state``, which Yosys's FSM pass re-encoded (the netlist has a third state bit).
+       Synthesis without FSM re-encoding and with array names kept is the next step; until then
+       the comparison is not a proof of the RTL.
    * - lvs
      - pass
      - 25 of 25 items
