@@ -164,7 +164,7 @@ Scan:
 The four chains are balanced and contain every flop but the reset synchronizers and the first
 stage of each data synchronizer. They are stitched by location after global placement, so their
 order follows the layout and is written to ``build/flow/reports/scan_chains.txt`` by every run.
-In the second placement run (place_2) they held:
+In run flow_2 they held:
 
 .. list-table::
    :header-rows: 1
@@ -174,21 +174,21 @@ In the second placement run (place_2) they held:
      - First flop
      - Last flop
    * - 0
-     - 2,336
+     - 1,499
      - ``u_core.u_tab4.rdata[0]``
-     - ``u_core.u_ref0.rdata[19]``
+     - ``u_core.u_ref0.rdata[4]``
    * - 1
-     - 2,336
-     - ``u_core.u_ref0.rdata[47]``
-     - ``u_core.u_ref1.rdata[0]``
+     - 1,500
+     - ``u_core.u_ref0.bist_addr_q[1]``
+     - ``u_core.u_ref0.rdata[52]``
    * - 2
-     - 2,336
-     - ``u_core.u_ref1.rdata[11]``
-     - ``u_core.u_ref1.rdata[44]``
+     - 1,500
+     - ``u_core.u_ref1.rdata[1]``
+     - ``u_core.u_ref1.bist_addr_q[2]``
    * - 3
-     - 2,337
-     - ``u_core.u_ref1.rdata[45]``
-     - ``u_core.u_ref2.rdata[63]``
+     - 1,500
+     - ``u_core.u_ref1.read_issued``
+     - ``u_core.u_ref1.rdata[44]``
 
 Memory BIST runs in functional mode (``test_mode`` 0):
 
