@@ -136,10 +136,16 @@ Sign-off
      - pass
      - 25 of 25 items
    * - drc
-     - see note
+     - open
      - the front-end, back-end and well decks end with no marker but the 957 ``Pad.fR`` markers of
        the kit's bond pad against its I/O cell, which sign-off notes and does not count; the
-       density deck was still running when this record was written
+       density deck (70 minutes) finds 31 windows of 800 x 800 um under the 25% Metal1 coverage of
+       M1Fil.h, for example at (1200, 2000) and (3658, 1600), and one under M2Fil.h at
+       (2400, 1600), where the channel has few cells and ``flow/fill.py`` adds too little metal
+   * - record
+     - error
+     - ``runs/signoff.csv`` had no row; a run with ``--record`` of design, size, bench, placement
+       and slack on the same database wrote its 11 figures, which later runs compare against
 
 Own checks
 ----------

@@ -21,7 +21,7 @@ The design is **not signed off**. `make signoff` builds a routed, filled GDS wit
 the full sign-off and the own checks on it (run flow_2, commit 3d43801). Functional and BIST timing
 pass at every corner, and the bench, coverage, mutants, power, IR drop, routing and crossings pass.
 The open items are shift-mode hold at the pixel inputs, slew and capacitance on some routed nets,
-clock skew after routing, the static-scene power ratio, two hard-reset runs that fail on the
+clock skew after routing, Metal1 density in 31 windows, the static-scene power ratio, two hard-reset runs that fail on the
 netlists though they pass on the RTL, and the sign-off's comparison of the netlist with the RTL.
 Each stands in `signoff/pending` with its figure.
 
@@ -45,7 +45,7 @@ report, a review finding or a failing test, named in its commit message.
 | Full-load power | reported | standard cells 20.60 mW (typical, extracted) | flow_2 |
 | Static IR drop at 1.25 x full load | at most 2% (1.6% at the workload) | passes sign-off's ir check; 0.91% on VDD at the BIST activity | flow_2 |
 | Scan chains | four, shift on the final netlist | 1,499, 1,500, 1,500 and 1,500 flops shift through | flow_2 |
-| DRC, LVS | clean | LVS clean; DRC main decks clean but for the bond pads' noted Pad.fR markers, density deck pending | flow_2 |
+| DRC, LVS | clean | LVS clean; DRC clean but for the bond pads' noted Pad.fR markers and 32 density windows (M1Fil.h, M2Fil.h): missed | flow_2 |
 
 The cell count fell from 32,034 to 26,141 when the tile costs moved behind the skip decision
 (runs/power_split_2.rst): one set of cost adders replaced the registers and adders of 20 tile
