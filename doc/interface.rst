@@ -161,7 +161,11 @@ transfer that needs it: the pixel input refuses frames, and ring accesses to cor
 tables return the error bit. Ring-domain registers answer at all times except during ``rst_n``.
 
 In test mode (``test_mode`` = 1) every domain is clocked from ``core_clk`` and the reset synchronizers
-are bypassed, so ``rst_n`` acts directly. Leaving test mode needs a pulse on ``rst_n``.
+are bypassed, so ``rst_n`` acts directly. Leaving test mode needs a pulse on ``rst_n``. In test mode
+the SRAMs are never accessed (their wrappers hold both enables low), and once ``scan_en`` has shifted,
+every output other than ``scan_out`` follows whatever state the chains loaded: the host ignores
+them until the ``rst_n`` pulse that leaves test mode, and reloads the tables afterwards as after
+any ``rst_n``.
 
 Pixel input
 -----------

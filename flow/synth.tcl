@@ -57,7 +57,9 @@ hierarchy -check -top $design_top
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # COARSE
-synth -top $design_top -booth -run :fine
+# State machines keep their RTL encoding, so that every state register has a partner of the same
+# name in the RTL comparison.
+synth -top $design_top -booth -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full

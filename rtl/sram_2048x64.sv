@@ -87,12 +87,14 @@ module sram_2048x64 (
   assign guard = (bist_mode_q != bist_en) || (bist_en != bist_en_d1) || (bist_en_d1 != bist_en_d2);
 
   // MACRO
+  // In test mode scan shift loads arbitrary states into the flops above, so both
+  // enables are held low there: the array is not accessed and A_BIST_EN may change.
   logic        men;
   logic        bist_men;
   logic [63:0] dout;
 
-  assign men = req && !bist_en && !guard;
-  assign bist_men = bist_req_q && bist_en && !guard;
+  assign men = req && !bist_en && !guard && !test_mode;
+  assign bist_men = bist_req_q && bist_en && !guard && !test_mode;
 
   RM_IHPSG13_1P_2048x64_c2_bm_bist u_sram (
     .A_CLK       (clk),

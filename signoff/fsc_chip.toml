@@ -3,10 +3,14 @@ design = "design.json"
 # The kit's DRC deck on a 4 mm die takes most of an hour.
 patience = 3
 
+# Trial builds pass -D flow=build/FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
