@@ -58,8 +58,9 @@ setattr -set keep 1 t:sg13g2_IOPad*
 
 # COARSE
 # State machines keep their RTL encoding, so that every state register has a partner of the same
-# name in the RTL comparison.
-synth -top $design_top -booth -nofsm -run :fine
+# name in the RTL comparison. Multipliers are left without Booth encoding, because that comparison
+# cannot prove a Booth product equal to the RTL's and leaves the correction products to random runs.
+synth -top $design_top -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full
