@@ -47,6 +47,7 @@
   "bench": {
     "top": "fsc_tb",
     "files": [
+      "tb/fsc_bench_pkg.sv",
       "tb/fsc_monitor.sv",
       "tb/fsc_tb.sv"
     ],
