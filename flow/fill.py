@@ -24,7 +24,9 @@ pads = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
 pad_outlines = pya.Region()
 macro_outlines = pya.Region()
 cell_outlines = pya.Region()
+logic_outlines = pya.Region()
 block_cells = set()
+row_base = row_height = None
 for instance in top_cell.each_inst():
     name = instance.cell.name
     if name.startswith(("VIA", "sealring")):
@@ -37,8 +39,17 @@ for instance in top_cell.each_inst():
         block_cells.add(instance.cell_index)
     else:
         cell_outlines.insert(instance.bbox())
+        if not name.startswith("sg13g2_fill_"):
+            logic_outlines.insert(instance.bbox())
+        elif row_height is None:
+            # A filler's origin lies on a row edge in either orientation.
+            row_base = instance.trans.disp.y
+            row_height = instance.cell.bbox_per_layer(layout.layer(189, 4)).height()
 block_outlines = (pad_outlines + macro_outlines).merged()
 cell_outlines.merge()
+logic_outlines.merge()
+if row_height is None:
+    raise RuntimeError("no filler cell found to set the row grid")
 
 
 def drawn(layer, datatype):
@@ -48,22 +59,26 @@ def drawn(layer, datatype):
     return pya.Region(shapes)
 
 
-def grid_fill(allowed, width, height, step_x, step_y, layer):
-    """Tiles of width x height at the given steps, wherever a whole step fits in allowed.
+def grid_fill(allowed, width, height, step_x, step_y, layer, whole_step=True, origin=None):
+    """Tiles of width x height at the given steps inside allowed, returned as a region.
 
-    The tiles are placed as instances of a scratch cell and flattened into the top
-    cell, so the stream holds plain shapes and no extra cell.
+    With whole_step the tile's whole step must fit, otherwise the tile alone. Without
+    an origin the grid is aligned to each polygon of allowed on its own. The tiles
+    are placed as instances of a scratch cell and flattened into the top cell, so
+    the stream holds plain shapes and no extra cell.
     """
     target = layout.layer(layer, 22)
     tile = layout.create_cell(f"fill_{layer}")
-    gap_x = um(step_x - width) // 2
-    gap_y = um(step_y - height) // 2
-    tile.shapes(target).insert(pya.Box(gap_x, gap_y, gap_x + um(width), gap_y + um(height)))
+    tile.shapes(target).insert(pya.Box(0, 0, um(width), um(height)))
+    fit = pya.Box(0, 0, um(width), um(height))
+    if whole_step:
+        fit = fit.enlarged(um(step_x - width) // 2, um(step_y - height) // 2)
     scratch = layout.create_cell(f"fill_{layer}_area")
-    scratch.fill_region(allowed, tile.cell_index(), pya.Box(0, 0, um(step_x), um(step_y)), None)
+    scratch.fill_region(allowed, tile.cell_index(), fit, pya.Vector(um(step_x), 0),
+                        pya.Vector(0, um(step_y)), origin, None, pya.Vector(), None, pya.Box())
     scratch.flatten(True)  # also drops the tile cell, which nothing uses then
     shapes = scratch.shapes(target)
-    filled = pya.Region(shapes).area()
+    filled = pya.Region(shapes)
     top_cell.shapes(target).insert(shapes)
     layout.delete_cell(scratch.cell_index())
     return filled
@@ -74,23 +89,39 @@ area = inside.area()
 # ACTIV
 # AFil.c keeps fill 1.1 um from poly and contacts, which only the cells have.
 activ_area = grid_fill(inside - cell_outlines.sized(um(1.1)) - block_outlines.sized(um(1.1)),
-                       3.4, 3.4, 5.0, 5.0, 1)
+                       3.4, 3.4, 5.0, 5.0, 1).area()
 print(f"Activ fill {100.0 * activ_area / area:.1f}% of the die")
 
 # METAL1 TO METAL5
-# 2 um squares 0.8 um apart, 0.42 um from any drawn metal of the layer.
+# 2 um squares 0.8 um apart and 0.42 um (MFil.c) from any drawn metal of the
+# layer. Only the square has to fit, not its whole 2.8 um step, because the
+# step does not fit between the two rails of a standard-cell row.
 for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
     keep_out = drawn(layer, 0) + drawn(layer, 2)
     outlines = block_outlines if layer != 67 else pad_outlines
     keep_out = keep_out.sized(um(0.42)) + outlines.sized(um(1.0))
-    metal_area = grid_fill(inside - keep_out, 2.0, 2.0, 2.8, 2.8, layer)
-    print(f"Metal{number} fill {100.0 * metal_area / area:.1f}% of the die")
+    allowed = inside - keep_out
+    metal = pya.Region()
+
+    # Metal1 rows
+    # Metal1 fill stays out of logic cells and 1 um beside them, clear of their
+    # transistors (M1Fil.d). In filler cells it takes one square centred in each
+    # row, on a grid at the row pitch.
+    if layer == 8:
+        allowed -= logic_outlines.sized(um(1.0), 0)
+        row_origin = pya.Point(0, row_base + (row_height - um(2.0)) // 2)
+        metal = grid_fill(allowed & cell_outlines, 2.0, 2.0, 2.8, row_height * dbu, layer,
+                          whole_step=False, origin=row_origin)
+        allowed -= metal.sized(um(0.8))
+
+    metal += grid_fill(allowed, 2.0, 2.0, 2.8, 2.8, layer, whole_step=False)
+    print(f"Metal{number} fill {100.0 * metal.area() / area:.1f}% of the die")
 
 # TOPMETAL1 AND TOPMETAL2
 # 5 x 10 um tiles, 3.05 um apart and 3 um from the grid and the pads.
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     keep_out = (drawn(layer, 0) + drawn(layer, 2)).sized(um(3.0)) + pad_outlines.sized(um(3.0))
-    top_area = grid_fill(inside - keep_out, 5.0, 10.0, 8.05, 13.05, layer)
+    top_area = grid_fill(inside - keep_out, 5.0, 10.0, 8.05, 13.05, layer).area()
     print(f"{name} fill {100.0 * top_area / area:.1f}% of the die")
 
 options = pya.SaveLayoutOptions()
