@@ -20,7 +20,7 @@ views: $(BACKEND_VIEWS)/fsc_chip.lef \
   $(BACKEND_MODES:%=$(BACKEND_VIEWS)/fsc_chip_%.sdc)
 
 # CLOCK TREE
-$(eval $(call flow_stamp,cts_tree,$(FLOW_BUILD)/4_2_place.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc))
+$(eval $(call flow_stamp,cts_tree,$(FLOW_BUILD)/4_2_place.odb flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl constraints/func.sdc))
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_STAMPS)/cts_tree
 	$(call flow_run,CTS_STEP=tree $(FLOW_OPENROAD) flow/cts.tcl,5_1_cts)
 
@@ -47,7 +47,7 @@ $(eval $(call flow_stamp,route,$(FLOW_BUILD)/6_1_grt.odb flow/setup.tcl flow/rou
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_STAMPS)/route
 	$(call flow_run,ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl,6_2_route)
 
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/6_2_route.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/6_2_route.odb flow/setup.tcl flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc))
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,$(FLOW_OPENROAD) flow/eco.tcl,6_3_eco)
 
@@ -65,11 +65,13 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_STAMPS)/gds
 	$(call flow_run,FINISH_STEP=gds $(FLOW_OPENROAD) flow/finish.tcl,6_final_gds)
 
 # The kit's density rules on the filled GDS. A marker or a failed run fails.
+# KLayout takes a relative report path from the folder of the GDS, so the
+# report path is made absolute.
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
 $(FLOW_BUILD)/reports/density.done: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(FLOW_LOGS) $(@D)
 	set -o pipefail; klayout -b -r $(DENSITY_DECK) -rd input=$< -rd topcell=fsc_chip \
-	  -rd report=$(FLOW_BUILD)/reports/density.lyrdb -rd log=$(FLOW_LOGS)/density_deck.log -rd threads=4 \
+	  -rd report=$(abspath $(FLOW_BUILD))/reports/density.lyrdb -rd log=$(FLOW_LOGS)/density_deck.log -rd threads=4 \
 	  2>&1 | tee $(FLOW_LOGS)/density.log
 	@if grep -q "<item>" $(FLOW_BUILD)/reports/density.lyrdb; then \
 	  echo "density markers in $(FLOW_BUILD)/reports/density.lyrdb"; exit 1; fi

@@ -13,30 +13,7 @@ proc clock_parasitics {} {
   estimate_parasitics -placement
 }
 
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-# Slow-corner arrival of the rising clock edge at a pin, midway between its
-# early and late paths, in ns.
-proc clock_arrival {pin clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
-        lappend times [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    return {}
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 if {$step eq "tree"} {
   load_checkpoint 4_2_place
@@ -128,18 +105,9 @@ if {$step eq "tree"} {
   # The input pad and the size-1 clock gates are weak drivers, and the builder
   # leaves each of them a long wire. A strong buffer beside each one takes
   # the wire, which saves about 0.2 ns a stage of insertion delay.
-  proc clock_pad {port} {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-      if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
-        return [$iterm getInst]
-      }
-    }
-    error "no input pad on $port"
-  }
-
   lassign [ord::get_core_area] core_left core_bottom core_right core_top
   foreach port {core_clk pix_clk ring_clk} {
-    set pad [clock_pad $port]
+    set pad [input_pad $port]
     set pad_box [$pad getBBox]
     set x [um [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
     set y [um [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
@@ -172,141 +140,6 @@ if {$step eq "tree"} {
   detailed_placement
   clock_parasitics
 
-  # BALANCE
-  # The builder balances gated against free branches only coarsely. Early
-  # subtrees are delayed at their root until every sink of a clock lies in
-  # the window below the latest one. The SRAM clock pins aim the lead below
-  # that, against the macros' input hold of up to 1.0 ns at the slow corner.
-  set window 0.3
-  set macro_lead 0.2
-  set balance_count 0
-  set delay_cell sg13g2_dlygate4sd1_1
-  proc sink_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-
-  # Sinks and nodes of the clock network below a net, through buffers, gates
-  # and the test clock muxes. The out_clk pad is left where the builder put it.
-  proc tree_below {net} {
-    set nodes {}
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set outputs {}
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend outputs $output
-        }
-      }
-      set master [[$inst getMaster] getName]
-      if {[llength $outputs] == 1 && [regexp {^sg13g2_(buf_|dlygate|s?lgcp_|mux2_)} $master]} {
-        lappend nodes $iterm [[lindex $outputs 0] getNet]
-      } elseif {[[$inst getMaster] isBlock] || [get_property [sink_pin $iterm] is_register_clock]} {
-        lappend sinks $iterm
-      }
-    }
-    return [list $nodes $sinks]
-  }
-
-  # Arrivals of the sinks under a net, with the macros shifted by their lead.
-  proc sink_window {net} {
-    lassign [tree_below $net] nodes sinks
-    set low {}
-    set high {}
-    foreach iterm $sinks {
-      set arrival [clock_arrival [sink_pin $iterm] $::balance_clock]
-      if {$arrival eq ""} {
-        continue
-      }
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set arrival [expr {$arrival + $::macro_lead}]
-      }
-      set low [expr {$low eq "" ? $arrival : min($low, $arrival)}]
-      set high [expr {$high eq "" ? $arrival : max($high, $arrival)}]
-    }
-    foreach {iterm below} $nodes {
-      lassign [sink_window $below] below_low below_high
-      if {$below_low ne ""} {
-        set low [expr {$low eq "" ? $below_low : min($low, $below_low)}]
-        set high [expr {$high eq "" ? $below_high : max($high, $below_high)}]
-      }
-    }
-    return [list $low $high]
-  }
-
-  # Latest register arrival, which sets the window.
-  proc latest_register {net} {
-    lassign [tree_below $net] nodes sinks
-    set latest 0.0
-    foreach iterm $sinks {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        set arrival [clock_arrival [sink_pin $iterm] $::balance_clock]
-        if {$arrival ne ""} {
-          set latest [expr {max($latest, $arrival)}]
-        }
-      }
-    }
-    foreach {iterm below} $nodes {
-      set latest [expr {max($latest, [latest_register $below])}]
-    }
-    return $latest
-  }
-
-  proc insert_delay {net iterm cells} {
-    lassign [[$iterm getInst] getLocation] x y
-    for {set index 0} {$index < $cells} {incr index} {
-      set name balance_[incr ::balance_count]
-      set net [$iterm getNet]
-      insert_buffer -buffer_cell $::delay_cell -net [$net getName] -load_pins [list [sink_pin $iterm]] \
-        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-    }
-  }
-
-  # A chain of delay cells goes ahead of each node whose whole subtree is
-  # early, nearest the root first, so that one chain serves many sinks.
-  proc delay_early_nodes {net latest} {
-    lassign [tree_below $net] nodes sinks
-    set inserted 0
-    foreach {iterm below} $nodes {
-      lassign [sink_window $below] low high
-      if {$low eq ""} {
-        continue
-      }
-      set need [expr {round(($latest - 0.6 * $::window - $low) / $::cell_delay)}]
-      set room [expr {int(($latest - $high) / $::room_delay)}]
-      set cells [expr {min($need, $room)}]
-      if {$cells > 0} {
-        insert_delay $net $iterm $cells
-        incr inserted $cells
-      } else {
-        incr inserted [delay_early_nodes $below $latest]
-      }
-    }
-
-    # A register that is early on a net whose other loads are not gets a
-    # delay cell of its own.
-    foreach iterm $sinks {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set arrival [clock_arrival [sink_pin $iterm] $::balance_clock]
-      if {$arrival eq ""} {
-        continue
-      }
-      set need [expr {round(($latest - 0.6 * $::window - $arrival) / $::cell_delay)}]
-      set room [expr {int(($latest - $arrival) / $::room_delay)}]
-      set cells [expr {min($need, $room)}]
-      if {$cells > 0} {
-        insert_delay $net $iterm $cells
-        incr inserted $cells
-      }
-    }
-    return $inserted
-  }
-
   # SRAM CLOCK PINS
   # Each macro takes its clock from a buffer of its own, so that its clock
   # pins' load stays off the delay cells that set its lead.
@@ -327,13 +160,10 @@ if {$step eq "tree"} {
       -location [list [um [lindex $location 1]] [um [lindex $location 2]]] -buffer_name $name -net_name ${name}_net
   }
 
-  # A delay cell takes 0.25 to 0.3 ns, and up to 0.5 ns as the first of a
-  # chain on a slow edge, so the room below the latest register is counted at
-  # the longer figure to avoid pushing a subtree past it.
-  set cell_delay 0.28
-  set room_delay 0.35
+  # BALANCE
+  # The builder balances gated against free branches only coarsely.
   foreach balance_clock {core_clk pix_clk ring_clk} {
-    set root [[[clock_pad $balance_clock] findITerm p2c] getNet]
+    set root [[[input_pad $balance_clock] findITerm p2c] getNet]
     for {set round 1} {$round <= 5} {incr round} {
       clock_parasitics
       sta::worst_slack_cmd max
@@ -427,6 +257,41 @@ if {$step eq "tree"} {
         -location [list [um $x] [um $y]] -buffer_name test_clock_delay -net_name test_clock_delay_net
     }
   }
+  clock_parasitics
+
+  # TESTER INPUTS
+  # In shift mode the pixel and ring registers see core_clk as late as the core
+  # registers, about 1.7 ns later than their own clocks in functional mode, while
+  # the tester may change an input at the clock edge. Hold repair alone puts
+  # delay cells on every branch of an input's cone, which functional setup then
+  # cannot afford. One chain right behind each input pad covers most of the
+  # need for all branches at once, and repair only adds the rest.
+  set chain_cell sg13g2_dlygate4sd3_1
+  set chain_delay 0.75
+  sta::worst_slack_cmd min
+  foreach port [get_ports {pix_data[*] pix_line_valid pix_frame_valid ring_sel ring_in}] {
+    set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set cells [expr {int((-$slack - 0.3) / $chain_delay)}]
+    if {$cells <= 0} {
+      continue
+    }
+    set pad [input_pad [get_full_name $port]]
+    set pad_net [[$pad findITerm p2c] getNet]
+    set pad_box [$pad getBBox]
+    lassign [ord::get_core_area] core_left core_bottom core_right core_top
+    set x [expr {min(max([um [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]], $core_left + 10.0), $core_right - 10.0)}]
+    set y [expr {min(max([um [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]], $core_bottom + 10.0), $core_top - 10.0)}]
+    puts [format "%s: shift hold %.3f ns, %d delay cells behind its pad" [get_full_name $port] $slack $cells]
+    for {set index 0} {$index < $cells} {incr index} {
+      insert_buffer -buffer_cell $chain_cell -net [$pad_net getName] -location [list $x $y] \
+        -buffer_name tester_input_delay -net_name tester_input_delay_net
+    }
+  }
+  detailed_placement
   clock_parasitics
 
   repair_timing -hold -hold_margin 0.05

@@ -11,7 +11,13 @@ file mkdir $report_dir
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set design_top fsc_chip
 
-set_thread_count 8
+# Runs repeat exactly at a fixed thread count. Trial runs beside a build may
+# set FLOW_THREADS lower.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+} else {
+  set_thread_count 8
+}
 
 # TECHNOLOGY
 set site_name CoreSite
