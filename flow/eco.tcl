@@ -139,6 +139,25 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   global_route -start_incremental
 
+  # CLOCK DRIVERS
+  # A clock buffer whose extracted load gives it a slow edge takes the next
+  # size, which also brings the late branches in before the balance.
+  set upsized 0
+  foreach inst [expr {$round == 1 ? [$block getInsts] : {}}] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]])} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.15} {
+      replace_cell [$inst getName] sg13g2_buf_16
+      incr upsized
+    }
+  }
+  puts "$upsized clock buffers upsized"
+
   # CLOCK BALANCE
   # The tree was balanced on placement estimates, and extraction finds the
   # lower clock nets up to four times more capacitive than estimated and the
