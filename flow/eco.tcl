@@ -83,7 +83,7 @@ proc buffer_electrical_misses {} {
     if {$net eq "" || [lsearch -exact $done [get_full_name $net]] >= 0} {
       continue
     }
-    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
       continue
     }
@@ -95,12 +95,12 @@ proc buffer_electrical_misses {} {
     set name_next eco_electrical_[incr count]
     if {[[$inst getMaster] isBlock] && [get_property $pin direction] eq "input"} {
       lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins [list $pin] \
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$db_net getName] -load_pins [list $pin] \
         -location [list [um $x] [um $y]] -buffer_name $name_next -net_name ${name_next}_net
     } else {
       lappend done [get_full_name $net]
       lassign [[$driver getInst] getLocation] x y
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$db_net getName] \
         -location [list [um $x] [um $y]] -buffer_name $name_next -net_name ${name_next}_net
     }
   }
@@ -183,7 +183,9 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design
   buffer_electrical_misses
   repair_timing -setup -setup_margin 0.02
-  repair_timing -hold -hold_margin 0.03
+  # Hold buffers are timed on wire-load estimates until they are routed, and
+  # the last misses came back about 0.05 ns worse once extracted.
+  repair_timing -hold -hold_margin 0.1
 
   # RESET REMOVAL
   # repair_timing leaves removal misses at the fast corner on the outputs of
