@@ -68,18 +68,21 @@ def grid_fill(allowed, width, height, step_x, step_y, layer, whole_step=True, or
     the stream holds plain shapes and no extra cell.
     """
     target = layout.layer(layer, 22)
+    grid = um(0.005)
     tile = layout.create_cell(f"fill_{layer}")
     tile.shapes(target).insert(pya.Box(0, 0, um(width), um(height)))
     fit = pya.Box(0, 0, um(width), um(height))
     if whole_step:
         fit = fit.enlarged(um(step_x - width) // 2, um(step_y - height) // 2)
     scratch = layout.create_cell(f"fill_{layer}_area")
-    scratch.fill_region(allowed, tile.cell_index(), fit, pya.Vector(um(step_x), 0),
+    # Tiles aligned to a polygon of allowed can sit off the kit's 5 nm drawing
+    # grid. They are placed inside allowed less one grid step and then snapped,
+    # which keeps every spacing that allowed provides.
+    scratch.fill_region(allowed.sized(-grid), tile.cell_index(), fit, pya.Vector(um(step_x), 0),
                         pya.Vector(0, um(step_y)), origin, None, pya.Vector(), None, pya.Box())
     scratch.flatten(True)  # also drops the tile cell, which nothing uses then
-    shapes = scratch.shapes(target)
-    filled = pya.Region(shapes)
-    top_cell.shapes(target).insert(shapes)
+    filled = pya.Region(scratch.shapes(target)).snapped(grid, grid)
+    top_cell.shapes(target).insert(filled)
     layout.delete_cell(scratch.cell_index())
     return filled
 
