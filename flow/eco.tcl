@@ -162,21 +162,22 @@ for {set round 1} {$round <= 3} {incr round} {
   # The tree was balanced on placement estimates, and extraction finds the
   # lower clock nets up to four times more capacitive than estimated and the
   # upper ones less. The early subtrees are balanced once more on the extracted
-  # arrivals, up to the insertion limit less a margin, so that a late branch
-  # does not pull the rest past the limit. A second pass mends what the first,
-  # which counts each new cell at its nominal delay, left early.
+  # arrivals, in one pass, up to 0.2 ns below the insertion limit, so that a
+  # late branch does not pull the rest past it. Room below that is counted at
+  # 0.45 ns a delay cell. A second pass, which timed the first one's cells on
+  # unrouted nets, left registers behind their own delay cells 0.35 ns past
+  # its aim once they were routed and extracted.
+  set room_delay 0.45
   foreach balance_clock [expr {$round == 1 ? {core_clk pix_clk ring_clk} : {}}] {
     set pad [input_pad $balance_clock]
     set root [[$pad findITerm p2c] getNet]
-    set insertion_limit [expr {[clock_arrival [get_pins [$pad getName]/pad] $balance_clock] + 3.35}]
-    for {set pass 1} {$pass <= 2} {incr pass} {
-      sta::worst_slack_cmd max
-      lassign [sink_window $root] earliest latest
-      set latest [expr {min([latest_register $root], $insertion_limit)}]
-      set inserted [delay_early_nodes $root $latest]
-      puts [format "%s pass %d: sinks from %.3f ns, latest register %.3f ns, %d delay cells" \
-        $balance_clock $pass $earliest $latest $inserted]
-    }
+    set insertion_limit [expr {[clock_arrival [get_pins [$pad getName]/pad] $balance_clock] + 3.3}]
+    sta::worst_slack_cmd max
+    lassign [sink_window $root] earliest latest
+    set latest [expr {min([latest_register $root], $insertion_limit)}]
+    set inserted [delay_early_nodes $root $latest]
+    puts [format "%s: sinks from %.3f ns, latest register %.3f ns, %d delay cells" \
+      $balance_clock $earliest $latest $inserted]
   }
   timing_figures
 
