@@ -52,7 +52,7 @@ layout run in runs/ that covers it.
      - serious
      - Read data is registered at the macro edge and every read takes two cycles, with the prefetch
        sized for it. BIST compares one cycle later.
-     - runs/place_2.rst (SRAM read paths, func and bist); runs/flow_2.rst (sign-off setup slack of
+     - runs/place_2.rst (SRAM read paths, func and bist); runs/flow_3.rst (sign-off setup slack of
        the routed database, extracted, func and bist at the slow corner)
    * - DR-6 Layout cells left out of the budget
      - Hold cells on about 157 inputs per macro, ties for flops without a reset and clock buffers
@@ -61,7 +61,7 @@ layout run in runs/ that covers it.
      - The 31,000 counts synthesized logic cells. Layout is budgeted at 6,000 more cells and 1.0 mm2
        of cells in a 3,280 x 3,010 um core. Macros are clocked slightly early, with delay cells for
        the rest of the hold.
-     - runs/place_2.rst (cell counts and area); runs/flow_2.rst (sign-off hold slack at the SRAM
+     - runs/place_2.rst (cell counts and area); runs/flow_3.rst (sign-off hold slack at the SRAM
        inputs, extracted, func and bist at the fast corner, and the macros' lead in the clock report)
    * - DR-7 Pixel clock only during frames
      - After a reset the pixel input waits to sample ``pix_frame_valid`` low. A readout that runs

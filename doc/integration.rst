@@ -164,7 +164,7 @@ Scan:
 The four chains are balanced and contain every flop but the reset synchronizers and the first
 stage of each data synchronizer. They are stitched by location after global placement, so their
 order follows the layout and is written to ``build/flow/reports/scan_chains.txt`` by every run.
-In run flow_2 they held:
+In run flow_3 they held:
 
 .. list-table::
    :header-rows: 1
@@ -174,19 +174,19 @@ In run flow_2 they held:
      - First flop
      - Last flop
    * - 0
-     - 1,499
+     - 1,498
      - ``u_core.u_tab4.rdata[0]``
-     - ``u_core.u_ref0.rdata[4]``
+     - ``u_core.u_ref0.rdata[6]``
    * - 1
-     - 1,500
+     - 1,499
      - ``u_core.u_ref0.bist_addr_q[1]``
-     - ``u_core.u_ref0.rdata[52]``
+     - ``u_core.u_ref1.rdata[0]``
    * - 2
-     - 1,500
+     - 1,499
      - ``u_core.u_ref1.rdata[1]``
-     - ``u_core.u_ref1.bist_addr_q[2]``
+     - ``u_core.u_ref1.bist_addr_q[9]``
    * - 3
-     - 1,500
+     - 1,499
      - ``u_core.u_ref1.read_issued``
      - ``u_core.u_ref1.rdata[44]``
 

@@ -616,7 +616,8 @@ costs about 1,500 cells and moves the size most without changing throughput. The
 counts the cells, and ``NUM_PREDICTORS`` is then set within 2 to 6 to come nearest 31,000.
 With five predictors the first synthesis counted 31,358. Moving the tile costs behind the skip
 decision, with one set of cost adders in place of 20 tile columns, brought the count to 26,141
-(run flow_2). A sixth predictor would now add logic to the one cost pipeline only, not to 20
+(run flow_2). Synthesis without FSM recoding and Booth multipliers, which lets the RTL comparison
+prove every register, counts 26,458 (run flow_3). A sixth predictor would now add logic to the one cost pipeline only, not to 20
 tile columns; its count has not been synthesized.
 
 Layout adds about 6,000 cells: clock buffers at a fanout of 8, hold cells at the SRAM inputs, ties

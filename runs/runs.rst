@@ -89,3 +89,11 @@ reached global or detailed routing.
      - 0
      - 0 router violations; kit DRC see record
      - 
+   * - flow_3
+     - ``make signoff`` from a fresh clone: filled GDS with seal ring, full sign-off, own checks
+     - +1.075 (func and bist, extracted)
+     - 0
+     - -0.627 (shift, slow); func and bist +0.028
+     - 0
+     - 0 router violations; 8 fill squares off grid (fixed after the run, see record)
+     - 701,309

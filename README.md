@@ -6,50 +6,57 @@ temperature drift tables, replaces flagged defects, and codes each frame lossles
 previous one in 8x8 tiles, with one of five predictors per tile, Rice codes and a raw fallback. Tiles
 that match the stored frame within a threshold go out as skip flags. The coded stream leaves as
 16-bit words on the east pads, and a serial register ring on the north pads configures the chip.
-The chip has 72 pads around one flat core of 26,000 logic cells and ten SRAM macros, and runs at
+The chip has 72 pads around one flat core of 26,500 logic cells and ten SRAM macros, and runs at
 88 MHz.
 
 <img src="runs/layout_final.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of run flow_2: the north row of four correction table macros,
+The picture shows the routed chip of run flow_3: the north row of four correction table macros,
 the south row of the fourth table bank and the three reference banks, and the two band SRAMs in the
 middle columns above ``u_ref0`` and ``u_ref1``, with cell density and wires drawn over them.
 
 ## Status
 
-The design is **not signed off**. `make signoff` builds a routed, filled GDS with seal ring and runs
-the full sign-off and the own checks on it (run flow_2, commit 3d43801). Functional and BIST timing
-pass at every corner, and the bench, coverage, mutants, power, IR drop, routing and crossings pass.
-The open items are shift-mode hold at the pixel inputs, slew and capacitance on some routed nets,
-clock skew after routing, Metal1 density in 31 windows, the static-scene power ratio, two hard-reset runs that fail on the
-netlists though they pass on the RTL, and the sign-off's comparison of the netlist with the RTL.
-Each stands in `signoff/pending` with its figure.
+The design is **not signed off**. `make signoff`, run as one command from a fresh clone with an
+empty `HOME` (run flow_3, commit 60dd552), builds a routed, filled GDS with seal ring and the
+hand-off views and runs the full sign-off and the own checks on it. 25 sign-off checks pass,
+among them functional and BIST timing at every corner, the bench on the RTL and both netlists,
+the register-by-register comparison of the final netlist with the RTL, coverage, mutants, power,
+IR drop, routing, crossings and LVS. Open are shift-mode hold at the pixel inputs and reset
+removal from `rst_n` in shift mode, a few slew and capacitance misses, clock-pin slew on 17 pins,
+core_clk insertion delay and skew, and the static-scene power ratio; each stands in
+`signoff/pending` with its figure. flow_3's drc failed on 8 fill squares off the drawing grid and
+its power check failed to read the bench's SAIF. Commits after flow_3 mend both and balance the
+clock in one ECO pass; they were checked on flow_3's database as runs/flow_3.rst records (drc
+passes, insertion 3.370 ns and register skew 0.586 ns), not yet in a full run.
 
 **RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message.
+report, a review finding or a failing test, named in its commit message. One has been made since:
+commit 9ef2ef4 holds the SRAM enables low in test mode, for the netlist runs of `hard_reset` that
+failed in run flow_2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 88 MHz (11.36 ns), slow corner | met in func and bist at every corner, extracted (sign-off slack) | flow_2 |
-| Hold | met at slow and fast | met in func and bist; shift -1.193 ns at the pixel inputs: missed | flow_2 |
-| Insertion delay | at most 3.5 ns from the pad | core_clk 3.286 ns, pix_clk 1.394 ns, ring_clk 1.917 ns, extracted | flow_2 |
-| Skew | at most 0.6 ns | core_clk 0.881 ns extracted (0.350 ns at the tree): missed; pix_clk 0.270, ring_clk 0.336 | flow_2 |
+| Core clock, setup | 88 MHz (11.36 ns), slow corner | +1.075 ns in func and bist, extracted (sign-off slack) | flow_3 |
+| Hold | met at slow and fast | func and bist +0.028 ns (fast); shift -0.627 ns at the pixel inputs and removal -0.335 ns from `rst_n`: missed | flow_3 |
+| Insertion delay | at most 3.5 ns from the pad | core_clk 3.671 ns: missed; pix_clk 1.387 ns, ring_clk 1.912 ns, extracted | flow_3 |
+| Skew | at most 0.6 ns | core_clk 0.887 ns func, 1.158 ns shift, extracted: missed; pix_clk 0.265, ring_clk 0.307 | flow_3 |
 | Band cycles, first to last word | at most 1,408 | 1,310 | bench workload |
 | Band latency, last pixel to first word | at most 16 core cycles | 12 | bench workload |
-| Logic cells (sign-off count) | about 31,000 | 26,141 at NUM_PREDICTORS = 5 | flow_2 (synthesis) |
-| Core utilization | 53% | 52.5% (cells and macros over the core) | flow_2 |
-| Flops behind a clock gate | at least 90% | 98.0% of 6,015 | flow_2 |
-| Idle power / full load | at most 15% | 2.59 mW, 12.6% | flow_2 |
-| Static scene power / full load | at most 50% | 10.67 mW, 51.8%: missed | flow_2 |
-| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_2 |
-| Full-load power | reported | standard cells 20.60 mW (typical, extracted) | flow_2 |
-| Static IR drop at 1.25 x full load | at most 2% (1.6% at the workload) | passes sign-off's ir check; 0.91% on VDD at the BIST activity | flow_2 |
-| Scan chains | four, shift on the final netlist | 1,499, 1,500, 1,500 and 1,500 flops shift through | flow_2 |
-| DRC, LVS | clean | LVS clean; DRC clean but for the bond pads' noted Pad.fR markers and 32 density windows (M1Fil.h, M2Fil.h): missed | flow_2 |
+| Logic cells (sign-off count) | about 31,000 | 26,458 at NUM_PREDICTORS = 5 | flow_3 (synthesis) |
+| Core utilization | 53% | 52.6% (cells and macros over the core) | flow_3 |
+| Flops behind a clock gate | at least 90% | 98.0% of 6,011 | flow_3 |
+| Idle power / full load | at most 15% | 2.49 mW, 11.9% | flow_3 |
+| Static scene power / full load | at most 50% | 10.87 mW, 52.0%: missed | flow_3 |
+| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_3 |
+| Full-load power | reported | standard cells 20.90 mW (typical, extracted) | flow_3 |
+| Static IR drop at 1.25 x full load | at most 2% (1.6% at the workload) | passes sign-off's ir check; 0.89% on VDD at the BIST activity | flow_3 |
+| Scan chains | four, shift on the final netlist | 1,498, 1,499, 1,499 and 1,499 flops shift through | flow_3 |
+| DRC, LVS | clean | LVS clean; density clean; 8 ``metal1_filler_Offgrid`` markers: missed | flow_3 |
 
-The cell count fell from 32,034 to 26,141 when the tile costs moved behind the skip decision
-(runs/power_split_2.rst): one set of cost adders replaced the registers and adders of 20 tile
-columns. Sign-off's own figures are in `build/signoff/fsc_chip/` after a run.
+The power figures of flow_3 come from `make power-figures` run again on its database once the
+SAIF reading was mended (commit a3d050e); in the command itself that check failed to run. Sign-off's
+own figures are in `build/signoff/fsc_chip/` after a run.
 
 ## Repository
 
