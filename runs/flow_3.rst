@@ -37,7 +37,7 @@ Each change answers a miss of flow_2 (runs/flow_2.rst).
      - The ECO (``flow/eco.tcl``) balances the tree again on extracted arrivals: clock buffers
        with a slow extracted edge are upsized, then early subtrees get delay cells, up to the
        insertion limit less a margin. The balancing procedures moved into
-       ``flow/clock_balance.tcl``, shared with the tree step, and a gate's delay cells now sit
+       ``flow/clock_balance.tcl``, which the tree step uses too, and a gate's delay cells now sit
        behind the gate.
    * - electrical: 59 slew and 9 capacitance misses
      - The ECO runs up to three rounds of edits, routing and extraction, and each round buffers
