@@ -275,6 +275,12 @@ bank select between the rows. Every wrapper therefore registers the read data at
 edge and every read takes two cycles. The 512x64 gives its data after 6.4 ns, which leaves
 about 3.9 ns, but it is registered too, so that every macro reads with the same latency.
 
+The timing-driven placer pulls each read register toward the logic that it feeds: in flow_4, 38 of
+the 640 lay more than 100 um from their pin, the worst 277 um, and the one read path that failed
+there ran 3.8 ns of wire. The detail step of flow/place.tcl therefore moves each register that a
+read-data pin drives to just outside the macro's halo in front of that pin before legalization.
+On the placement of run flow_5 the 640 read registers lie at most 25 um from their pins.
+
 The macro inputs need 0.85 to 1.0 ns of hold at the slow corner against about 0.35 ns of clock to
 output of the registers that drive them, on about 157 pins per macro. We clock the macros slightly
 ahead of the registers around them, within the skew target, and add delay cells for the rest.
@@ -480,6 +486,16 @@ database gives a register skew of 0.363 ns in func and bist and 0.574 ns in shif
 with the SRAM clock pins, whose lead on the registers' mean is 0.22 to 0.23 ns. Routing moves both, and eco.tcl trims the tree once more on the
 extracted arrivals, capped at 3.3 ns after the pad. The routed figures are in the flow_4 record.
 
+Once routed, three effects that estimates do not show are corrected by the ECO on extracted
+parasitics. A clock net whose wire gives a sink an edge slower than 0.17 ns at the slow corner
+(about 0.14 ns at typical) even from a ``sg13g2_buf_16`` spans too far: its sinks are halved along
+the longer side and the far half gets a copy of the driver, fed from the same net, so both halves
+keep their number of levels (in flow_4, one leaf net of the tile coder spanned 387 um and gave
+163.9 ps at typical). An SRAM clock pin that leads the registers' mean by more than half a delay
+cell beyond ``macro_lead`` gets delay cells ahead of it, as far as that macro's read paths have
+setup slack (flow_4: ``u_ref2`` led by 0.445 ns and ``u_tab3`` by 0.360 ns, which set the skew
+with the SRAM pins at 0.696 ns). The test muxes are balanced in shift mode (section Shift mode).
+
 Tree cells of ``core_clk``, ``pix_clk`` and ``ring_clk`` together in flow_4: 864
 ``sg13g2_buf_4``, 418 ``sg13g2_buf_8`` and 51 ``sg13g2_buf_16``, with 273 delay cells and 17
 buffers closing trim chains. Run flow_3 used the stock builder: 2,619 clock cells, with 373
@@ -518,6 +534,17 @@ in flow_4. The tester may change an input at the clock edge (a budget of 0 to 12
 pixel and ring registers see ``core_clk`` about 3.3 ns after the pad. One ``sg13g2_dlygate4sd3_1``
 behind each pixel input pad and behind ``rst_n`` covers most of that hold and removal need for all
 of an input's branches at once, and hold repair in the same session adds the rest.
+
+Both were sized on placement estimates, and flow_4 showed that they did not hold once routed: the
+ring registers arrived 0.38 ns before the core registers' mean (shift skew 0.789 ns), and removal
+from ``rst_n`` missed by 0.617 ns at the slow corner, pixel and ring input hold by up to 0.125 ns at
+the fast corner, because the ECO timed func mode only. The ECO (flow/eco.tcl) now times shift mode
+too, at the slow and the fast corner, each in a session of its own (flow/eco_shift.tcl) on the
+extracted parasitics of the stage it edits. From those figures it adds delay cells ahead of a test
+mux whose subtree is early on the other registers' mean, and behind each tester input pad whose
+hold or removal slack is below 0.06 ns, within the input's setup slack in func mode, which the ECO
+session times at the same time. Each round is then timed again in both modes, and the ECO keeps
+its best round.
 
 Resets
 ------

@@ -49,7 +49,7 @@ $(eval $(call flow_stamp,route,$(FLOW_BUILD)/6_1_grt.odb flow/setup.tcl flow/rou
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_STAMPS)/route
 	$(call flow_run,ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl,6_2_route)
 
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/6_2_route.odb flow/setup.tcl flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/6_2_route.odb flow/setup.tcl flow/eco.tcl flow/eco_shift.tcl flow/clock_balance.tcl constraints/func.sdc constraints/shift.sdc))
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,$(FLOW_OPENROAD) flow/eco.tcl,6_3_eco)
 

@@ -144,13 +144,15 @@ proc latest_register {net} {
 }
 
 # DELAY CELLS
+# The cells go beside the pin, not the cell's origin: an SRAM's clock pin
+# lies hundreds of um from its origin.
 proc insert_delay {iterm cells} {
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [legal_point {*}[iterm_xy $iterm]] x y
   for {set index 0} {$index < $cells} {incr index} {
     set name balance_[incr ::balance_count]
     set net [$iterm getNet]
     insert_buffer -buffer_cell $::delay_cell -net [$net getName] -load_pins [list [sink_pin $iterm]] \
-      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
   }
 }
 

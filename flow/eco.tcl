@@ -5,8 +5,11 @@ load_checkpoint 6_2_route
 set block [ord::get_db_block]
 
 # The last misses after detailed routing are repaired on the routed database,
-# in up to two rounds of edits, routing and extraction. The first also
-# balances the clock tree again on the extracted arrivals.
+# in up to three rounds of edits, routing and extraction. The first also
+# balances the clock tree again on the extracted arrivals. Each round is
+# timed in func mode in this session and in shift mode by flow/eco_shift.tcl,
+# one corner a session, and the best round is kept, since a round's new wires
+# are timed only once they are routed and extracted.
 
 # EXTRACTED TIMING
 # Extraction rewrites the router's wires, which the router then refuses
@@ -64,13 +67,16 @@ proc electrical_pins {} {
   }
   close $channel
   set pins [lsort -unique $pins]
-  puts "[llength $pins] pins over a slew or capacitance limit"
+  puts "[llength $pins] pins over a slew or capacitance limit: [lrange $pins 0 19]"
   return $pins
 }
 
 # repair_design judges nets on its own estimates, which miss detours of the
 # routed wires. Each net still over a limit on extracted parasitics gets a
-# buffer beside its driver, or beside an SRAM input, whose limit is tighter.
+# buffer beside an SRAM pin, whose limits are tighter, or else halfway from
+# its driver to its loads, which halves the wire that each of the two drives.
+# Beside the SRAM's pin, not its origin: an SRAM's origin lies up to 600 um
+# from its read-data pins, and flow_4 put the buffer there.
 proc buffer_electrical_misses {} {
   set done {}
   set count 0
@@ -99,9 +105,21 @@ proc buffer_electrical_misses {} {
         -location [list [um $x] [um $y]] -buffer_name $name_next -net_name ${name_next}_net
     } else {
       lappend done [get_full_name $net]
-      lassign [[$driver getInst] getLocation] x y
+      lassign [legal_point {*}[iterm_xy $driver]] x y
+      if {![[[$driver getInst] getMaster] isBlock]} {
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[iterm_xy $iterm] 0.0]
+          }
+        }
+        if {[llength $loads] > 0} {
+          lassign [group_centre $loads] load_x load_y
+          lassign [legal_point [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]] x y
+        }
+      }
       insert_buffer -buffer_cell sg13g2_buf_4 -net [$db_net getName] \
-        -location [list [um $x] [um $y]] -buffer_name $name_next -net_name ${name_next}_net
+        -location [list $x $y] -buffer_name $name_next -net_name ${name_next}_net
     }
   }
   puts "$count buffers for slew and capacitance"
@@ -116,6 +134,307 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# SHIFT MODE
+# Figures of a stage in shift mode from flow/eco_shift.tcl, one session a
+# corner, on the SPEF that read_extracted wrote for that stage: a dict of
+# port,NAME,CORNER -> hold or removal slack from a tester input,
+# worst,CORNER -> {setup hold count}, and sinks,GROUP -> {low mean high}
+# clock arrivals at the slow corner.
+proc shift_timing {stage} {
+  set figures {}
+  foreach corner {slow fast} {
+    set output $::build_dir/eco_shift.$corner.txt
+    file delete $output
+    exec env ECO_STAGE=$stage ECO_CORNER=$corner ECO_SHIFT_OUT=$output \
+      openroad -no_init -no_splash -exit $::flow_dir/eco_shift.tcl >@ stdout 2>@ stderr
+    set channel [open $output]
+    foreach line [split [read $channel] "\n"] {
+      switch -- [lindex $line 0] {
+        port {
+          dict set figures port,[lindex $line 1],$corner [lindex $line 2]
+        }
+        worst {
+          dict set figures worst,$corner [lrange $line 1 3]
+        }
+        sinks {
+          if {$corner eq "slow"} {
+            dict set figures sinks,[lindex $line 1] [lrange $line 2 4]
+          }
+        }
+        "" {}
+        default {
+          error "unparsed line in $output: $line"
+        }
+      }
+    }
+    close $channel
+    if {![dict exists $figures worst,$corner]} {
+      error "no shift-mode figures in $output"
+    }
+  }
+  foreach corner {slow fast} {
+    lassign [dict get $figures worst,$corner] setup hold count
+    puts [format "shift %s: setup %.3f ns, hold and removal %.3f ns on %d endpoints" $corner $setup $hold $count]
+  }
+  return $figures
+}
+
+proc shift_hold {figures} {
+  return [expr {min([lindex [dict get $figures worst,slow] 1], [lindex [dict get $figures worst,fast] 1])}]
+}
+
+# TESTER INPUTS IN SHIFT MODE
+# The tester may change an input at the clock edge, and in shift mode the
+# registers behind each input see core_clk about 3.2 ns after its pad at the
+# slow corner. flow/cts.tcl put delay behind each input pad on placement
+# estimates; what extraction shows missing is added behind the pad here, where
+# one chain serves every branch of the input. A pixel input's delay also
+# counts against its setup in func mode, which is timed in this session, so
+# the chain is kept within that slack.
+set shift_hold_margin 0.06
+array set input_delay {sg13g2_dlygate4sd1_1,slow 0.20 sg13g2_dlygate4sd1_1,fast 0.09
+  sg13g2_dlygate4sd3_1,slow 0.50 sg13g2_dlygate4sd3_1,fast 0.22}
+set input_delay_count 0
+proc delay_tester_inputs {figures} {
+  set added 0
+  foreach port [get_ports {pix_data[*] pix_line_valid pix_frame_valid ring_sel ring_in rst_n scan_in[*] scan_en}] {
+    set name [get_full_name $port]
+    set need(slow) 0.0
+    set need(fast) 0.0
+    foreach corner {slow fast} {
+      if {[dict exists $figures port,$name,$corner]} {
+        set need($corner) [expr {max(0.0, $::shift_hold_margin - [dict get $figures port,$name,$corner])}]
+      }
+    }
+    if {$need(slow) == 0.0 && $need(fast) == 0.0} {
+      continue
+    }
+    set cell sg13g2_dlygate4sd1_1
+    if {$need(fast) > $::input_delay($cell,fast) || $need(slow) > $::input_delay($cell,slow)} {
+      set cell sg13g2_dlygate4sd3_1
+    }
+    set cells 0
+    foreach corner {slow fast} {
+      set cells [expr {max($cells, int(ceil($need($corner) / $::input_delay($cell,$corner))))}]
+    }
+    # A cell counts up to 1.6 times its slow figure against func setup, for
+    # the wire and the load that it drives.
+    set paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    if {[llength $paths] > 0} {
+      set setup [get_property [lindex $paths 0] slack]
+      set room [expr {max(0, int(($setup - 0.2) / (1.6 * $::input_delay($cell,slow))))}]
+      if {$room < $cells} {
+        puts [format "%s: func setup %.3f ns leaves room for %d of %d cells" $name $setup $room $cells]
+        set cells $room
+      }
+    }
+    if {$cells == 0} {
+      continue
+    }
+    set pad [input_pad $name]
+    set pad_net [[$pad findITerm p2c] getNet]
+    lassign [[$pad findITerm p2c] getAvgXY] found x y
+    lassign [ord::get_core_area] core_left core_bottom core_right core_top
+    set x [expr {min(max([um $x], $core_left + 10.0), $core_right - 10.0)}]
+    set y [expr {min(max([um $y], $core_bottom + 10.0), $core_top - 10.0)}]
+    set slacks {}
+    foreach corner {slow fast} {
+      if {[dict exists $figures port,$name,$corner]} {
+        lappend slacks [format "%.3f ns %s" [dict get $figures port,$name,$corner] $corner]
+      }
+    }
+    puts "$name: shift hold or removal [join $slacks {, }]; $cells $cell behind its pad"
+    for {set index 0} {$index < $cells} {incr index} {
+      set cell_name eco_tester_input_[incr ::input_delay_count]
+      insert_buffer -buffer_cell $cell -net [$pad_net getName] -location [list $x $y] \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+    }
+    incr added $cells
+  }
+  puts "$added delay cells behind tester inputs"
+}
+
+# TEST CLOCK MUXES
+# In shift mode the pixel and ring registers take core_clk through the test
+# inputs of their clock muxes, which no functional path sees. A subtree whose
+# mean arrival is early on the other core_clk registers gets delay cells
+# ahead of its mux's test input, as far as its latest register stays below
+# the latest of the others.
+proc balance_test_muxes {figures} {
+  lassign [dict get $figures sinks,core] core_low core_mean core_high
+  foreach mux {u_core.u_pix_clk_mux.u_mux u_core.u_ring_clk_mux.u_mux} {
+    if {![dict exists $figures sinks,$mux]} {
+      continue
+    }
+    lassign [dict get $figures sinks,$mux] low mean high
+    set need [expr {round(($core_mean - $mean) / $::cell_delay)}]
+    set room [expr {int(($core_high - $high) / $::room_delay)}]
+    set cells [expr {max(0, min($need, $room))}]
+    puts [format "%s: shift arrivals %.3f to %.3f, mean %.3f against %.3f; %d delay cells at its test input" \
+      $mux $low $high $mean $core_mean $cells]
+    if {$cells > 0} {
+      insert_delay [[[ord::get_db_block] findInst $mux] findITerm A1] $cells
+    }
+  }
+}
+
+# SRAM CLOCK LEAD
+# Each SRAM clock pin is aimed macro_lead ahead of the registers' mean
+# arrival (doc/plan.rst, section Clock distribution). A pin that leads by
+# more than half a delay cell beyond that gets delay cells ahead of it, as far
+# as the macro's read paths have setup slack for them.
+proc balance_sram_clocks {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [clock_arrival $pin core_clk]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set inserted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm A_CLK]
+    set arrival [clock_arrival [sink_pin $iterm] core_clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    set lead [expr {$mean - $arrival}]
+    set cells [expr {max(0, round(($lead - $::macro_lead) / $::cell_delay))}]
+    set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1]
+    set setup [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 0.0}]
+    set room [expr {max(0, int(($setup - 0.3) / $::room_delay))}]
+    set cells [expr {min($cells, $room)}]
+    puts [format "%s: clock lead %.3f ns on the register mean %.3f, read setup %.3f ns, %d delay cells" \
+      [$inst getName] $lead $mean $setup $cells]
+    if {$cells > 0} {
+      insert_delay $iterm $cells
+      incr inserted $cells
+    }
+  }
+  puts "$inserted delay cells ahead of SRAM clock pins"
+}
+
+# CLOCK NET SPAN
+# A clock net whose wire gives a sink a slow edge even from the largest
+# buffer spans too far. Its sinks are halved along the longer side, and the
+# half farther from the driver gets a copy of the driver of its own, fed from
+# the same net, so that both halves keep the same number of levels. Where the
+# driver is fed by a delay cell, a gate or a full net, the far half gets a
+# buffer of its own below the driver instead.
+set clone_count 0
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sink_pin $iterm]
+      if {$pin eq ""} {
+        continue
+      }
+      if {![get_property $pin is_register_clock]
+          && !([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set split 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      puts "$name: driven by [$master getName], not split"
+      continue
+    }
+    # The copy loads the net above with another buffer input and its wire,
+    # which only a buffer of size 8 or more drives without a slow edge: a
+    # delay cell there gave the copy a 1.2 ns edge in a trial.
+    set input_net [[$driver_inst findITerm A] getNet]
+    set feeder [$input_net getFirstOutput]
+    set copy [expr {$feeder ne "NULL" && [llength [$input_net getITerms]] <= 8
+      && [regexp {^sg13g2_buf_(8|16)$} [[[$feeder getInst] getMaster] getName]]}]
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend items [list $iterm {*}[iterm_xy $iterm] 0.0]
+      }
+    }
+    if {[llength $items] < 2} {
+      continue
+    }
+    lassign [bisect $items] first second
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [group_centre $first] first_x first_y
+    lassign [group_centre $second] second_x second_y
+    set far $second
+    set far_x $second_x
+    set far_y $second_y
+    if {abs($first_x - [um $driver_x]) + abs($first_y - [um $driver_y])
+        > abs($second_x - [um $driver_x]) + abs($second_y - [um $driver_y])} {
+      set far $first
+      set far_x $first_x
+      set far_y $first_y
+    }
+    lassign [legal_point $far_x $far_y] far_x far_y
+    set clone_name eco_clock_split_[incr ::clone_count]
+    if {!$copy} {
+      # A level of its own for the far half, which the balance that follows
+      # counts with the rest.
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $name -load_pins [lmap item $far {sink_pin [lindex $item 0]}] \
+        -location [list $far_x $far_y] -buffer_name $clone_name -net_name ${clone_name}_net
+      puts [format "%s: %d of %d sinks moved below %s at (%.1f, %.1f)" $name [llength $far] \
+        [llength $items] $clone_name $far_x $far_y]
+      incr split
+      continue
+    }
+    set clone [odb::dbInst_create $block $master $clone_name]
+    $clone setLocation [ord::microns_to_dbu $far_x] [ord::microns_to_dbu $far_y]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block ${clone_name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm X] connect $clone_net
+    foreach item $far {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    puts [format "%s: %d of %d sinks moved to %s at (%.1f, %.1f)" $name [llength $far] \
+      [llength $items] $clone_name $far_x $far_y]
+    incr split
+  }
+  puts "$split clock nets split"
+}
+
+# ROUNDS
+# A round's score is the sum of its negative slacks, func and shift, less
+# 0.02 ns for each pin over a slew or capacitance limit. Its database is kept
+# as 6_3_eco_N, and the best one becomes 6_3_eco.
+proc round_score {setup hold shift misses} {
+  return [expr {min($setup, 0.0) + min($hold, 0.0) + min($shift, 0.0) - 0.02 * $misses}]
+}
+
+set shift [shift_timing 6_2_route]
+set best_round 0
+set best_score ""
 electrical_pins
 
 for {set round 1} {$round <= 3} {incr round} {
@@ -157,6 +476,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   puts "$upsized clock buffers upsized"
+  if {$round == 1} {
+    split_slow_clock_nets 0.17
+  }
 
   # CLOCK BALANCE
   # The tree was balanced on placement estimates, and extraction finds the
@@ -179,6 +501,12 @@ for {set round 1} {$round <= 3} {incr round} {
     puts [format "%s: sinks from %.3f ns, latest register %.3f ns, %d delay cells" \
       $balance_clock $earliest $latest $inserted]
   }
+  if {$round == 1} {
+    set balance_clock core_clk
+    balance_sram_clocks
+    balance_test_muxes $shift
+  }
+  delay_tester_inputs $shift
   timing_figures
 
   repair_design
@@ -262,11 +590,22 @@ for {set round 1} {$round <= 3} {incr round} {
     error "unrouted nets remain after the ECO"
   }
 
-  save_checkpoint 6_3_eco
-  read_extracted 6_3_eco
+  save_checkpoint 6_3_eco_$round
+  read_extracted 6_3_eco_$round
   lassign [timing_figures] setup hold
   set misses [llength [electrical_pins]]
-  if {$setup >= 0.0 && $hold >= 0.0 && $misses == 0} {
+  set shift [shift_timing 6_3_eco_$round]
+  set score [round_score $setup $hold [shift_hold $shift] $misses]
+  puts [format "ECO round %d: func setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d electrical pins, score %.3f" \
+    $round $setup $hold [shift_hold $shift] $misses $score]
+  if {$best_score eq "" || $score > $best_score} {
+    set best_round $round
+    set best_score $score
+  }
+  if {$score == 0.0} {
     break
   }
 }
+
+puts "ECO round $best_round kept, score $best_score"
+file copy -force $build_dir/6_3_eco_$best_round.odb $build_dir/6_3_eco.odb

@@ -35,6 +35,48 @@ if {$step eq "global"} {
   # repair_design leaves nets alone that case analysis holds constant, so the
   # test controls are released here and their fanout trees are built too.
   unset_case_analysis [get_ports {scan_en test_mode}]
+
+  # SRAM READ REGISTERS
+  # Every read takes two cycles so that the read data is registered at the
+  # macro's pin edge (doc/plan.rst, section Read timing), but the timing-driven
+  # placer pulls each read register toward the logic that it feeds, and flow_4
+  # had 38 of the 640 more than 100 um from their pin, the worst 277 um, with
+  # 1.2 ns left for that wire. Each register that a read-data pin drives is
+  # moved to just outside the macro's halo in front of its pin; legalization
+  # then finds it a site there.
+  set read_registers 0
+  set halo_clearance 12.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set x [ord::dbu_to_microns $x]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[ord::dbu_to_microns [$box yMin]] - $halo_clearance}]
+      } else {
+        set y [expr {[ord::dbu_to_microns [$box yMax]] + $halo_clearance}]
+      }
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} {
+          continue
+        }
+        set register [$load getInst]
+        if {[[$register getMaster] isBlock] || [[$register getMaster] isPad]} {
+          continue
+        }
+        $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        incr read_registers
+      }
+    }
+  }
+  puts "$read_registers SRAM read registers moved to their pins"
   estimate_parasitics -placement
 
   # SRAM INPUTS
