@@ -543,8 +543,9 @@ too, at the slow and the fast corner, each in a session of its own (flow/eco_shi
 extracted parasitics of the stage it edits. From those figures it adds delay cells ahead of a test
 mux whose subtree is early on the other registers' mean, and behind each tester input pad whose
 hold or removal slack is below 0.06 ns, within the input's setup slack in func mode, which the ECO
-session times at the same time. Each round is then timed again in both modes, and the ECO keeps
-its best round.
+session times at the same time, and ahead of each register endpoint whose shift-mode hold from
+another register is below 0.06 ns (scan paths out of the ring subtree, which still leads at the
+fast corner). Each round is then timed again in both modes, and the ECO keeps its best round.
 
 Resets
 ------

@@ -5,7 +5,7 @@ load_checkpoint 6_2_route
 set block [ord::get_db_block]
 
 # The last misses after detailed routing are repaired on the routed database,
-# in up to three rounds of edits, routing and extraction. The first also
+# in up to four rounds of edits, routing and extraction. The first also
 # balances the clock tree again on the extracted arrivals. Each round is
 # timed in func mode in this session and in shift mode by flow/eco_shift.tcl,
 # one corner a session, and the best round is kept, since a round's new wires
@@ -156,6 +156,9 @@ proc shift_timing {stage} {
         worst {
           dict set figures worst,$corner [lrange $line 1 3]
         }
+        end {
+          dict set figures end,[lindex $line 1],$corner [lindex $line 2]
+        }
         sinks {
           if {$corner eq "slow"} {
             dict set figures sinks,[lindex $line 1] [lrange $line 2 4]
@@ -252,6 +255,60 @@ proc delay_tester_inputs {figures} {
     incr added $cells
   }
   puts "$added delay cells behind tester inputs"
+}
+
+# REGISTER PATHS IN SHIFT MODE
+# A path between registers that misses hold in shift mode, such as a scan path
+# from a subtree that the test muxes feed early, gets delay cells ahead of its
+# endpoint, as far as that pin's setup slack in func mode, timed in this
+# session, allows. A scan input has none there, since scan_en is held low.
+proc delay_shift_endpoints {figures} {
+  set needs {}
+  dict for {key slack} $figures {
+    if {![string match end,* $key]} {
+      continue
+    }
+    set corner [lindex [split $key ,] end]
+    set pin_name [join [lrange [split $key ,] 1 end-1] ,]
+    dict set needs $pin_name $corner [expr {max(0.0, $::shift_hold_margin - $slack)}]
+  }
+  set added 0
+  dict for {pin_name corner_needs} $needs {
+    set need(slow) 0.0
+    set need(fast) 0.0
+    dict for {corner value} $corner_needs {
+      set need($corner) $value
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || ($need(slow) == 0.0 && $need(fast) == 0.0)} {
+      continue
+    }
+    set cell sg13g2_dlygate4sd1_1
+    if {$need(fast) > $::input_delay($cell,fast) || $need(slow) > $::input_delay($cell,slow)} {
+      set cell sg13g2_dlygate4sd3_1
+    }
+    set cells 0
+    foreach corner {slow fast} {
+      set cells [expr {max($cells, int(ceil($need($corner) / $::input_delay($cell,$corner))))}]
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 1e6} {
+      set room [expr {max(0, int(($setup - 0.2) / (1.6 * $::input_delay($cell,slow))))}]
+      set cells [expr {min($cells, $room)}]
+    }
+    puts [format "%s: shift hold need %.3f ns slow, %.3f ns fast, func setup %s; %d %s" \
+      $pin_name $need(slow) $need(fast) $setup $cells $cell]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [legal_point {*}[iterm_xy $iterm]] x y
+    for {set index 0} {$index < $cells} {incr index} {
+      set cell_name eco_shift_hold_[incr ::input_delay_count]
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $pin] \
+        -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
+    }
+    incr added $cells
+  }
+  puts "$added delay cells ahead of register endpoints in shift mode"
 }
 
 # TEST CLOCK MUXES
@@ -437,7 +494,7 @@ set best_round 0
 set best_score ""
 electrical_pins
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   puts "ECO round $round"
   array unset before
   array unset master_before
@@ -507,6 +564,7 @@ for {set round 1} {$round <= 3} {incr round} {
     balance_test_muxes $shift
   }
   delay_tester_inputs $shift
+  delay_shift_endpoints $shift
   timing_figures
 
   repair_design
