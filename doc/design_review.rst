@@ -53,9 +53,10 @@ layout run in runs/ that covers it.
      - Read data is registered at the macro edge and every read takes two cycles, with the prefetch
        sized for it. BIST compares one cycle later.
      - runs/place_2.rst (SRAM read paths, func and bist); runs/flow_3.rst (sign-off setup slack of
-       the routed database, extracted, func and bist at the slow corner); closing run flow_4
+       the routed database, extracted, func and bist at the slow corner); run flow_4
        (runs/flow_4.rst): one read path, ``u_band1`` to its read register placed far from the
-       pin, misses setup by 0.313 ns, so the finding is open until the registers sit at the pins
+       pin, missed setup by 0.313 ns; closing run flow_5 (runs/flow_5.rst), with every read
+       register placed at its pin: func and bist setup +0.536 ns at the slow corner, extracted
    * - DR-6 Layout cells left out of the budget
      - Hold cells on about 157 inputs per macro, ties for flops without a reset and clock buffers
        at a fanout of 8 add 5,000 to 8,000 cells and 0.2 mm2, raising utilization to 55%.
@@ -65,8 +66,9 @@ layout run in runs/ that covers it.
        the rest of the hold.
      - runs/place_2.rst (cell counts and area); runs/flow_3.rst (sign-off hold slack at the SRAM
        inputs, extracted, func and bist at the fast corner, and the macros' lead in the clock report);
-       closing run flow_4 (runs/flow_4.rst): 43,479 placed cells, utilization 52.3%, func and bist
-       hold +0.032 ns at the fast corner, SRAM clock lead -0.05 to 0.45 ns against the planned 0.2
+       closing run flow_5 (runs/flow_5.rst): 43,544 placed cells, utilization 52.3%, func and bist
+       hold +0.028 ns at the fast corner, SRAM clock lead 0.09 to 0.25 ns on eight macros against
+       the planned 0.2, with ``u_ref1`` at -0.10 and ``u_band1`` at -0.40 ns
    * - DR-7 Pixel clock only during frames
      - After a reset the pixel input waits to sample ``pix_frame_valid`` low. A readout that runs
        ``pix_clk`` only while the frame is valid never gives that edge, so its frames are never

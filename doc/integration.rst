@@ -7,10 +7,11 @@ and BIST pins on the south side. These notes are for the board and test engineer
 needs from the board, what it gives at its pins, and how it is tested. The ports, the stream and
 the registers are specified in *Alturas-FSC interface*, and the design in *Alturas-FSC design*.
 
-Figures come from run flow_3 (commit 60dd552) unless another run is named. Run flow_4 (commit
-8f59d7e) is the latest full run of ``make signoff``; its figures are in runs/flow_4.rst and are
-not yet carried into these notes, except where flow_4 is named. The chip is not signed off. What
-is still missed is listed under open items at the end and, for flow_4, in runs/flow_4.rst.
+Figures come from run flow_3 (commit 60dd552) unless another run is named. Run flow_5 (commit
+a000217) is the latest full run of ``make signoff``; its board and tester timing, power and IR
+drop are given below where flow_5 is named, and the rest of its figures are in runs/flow_5.rst.
+The chip is not signed off. What is still missed is listed under open items at the end and, for
+flow_5, in runs/flow_5.rst.
 
 Pads and supplies
 -----------------
@@ -90,9 +91,9 @@ The three input clocks need no phase or frequency relation. ``core_clk`` must ru
 are expected, because it also clocks the memories. ``pix_clk`` may stop after the last pixel of a
 frame, since that pixel is already in the chip. In test mode every domain runs on ``core_clk``.
 
-In flow_3 the extracted insertion delay of ``core_clk`` from its pad to the registers is 3.671 ns
-at the slow corner, with 0.887 ns of skew. Both miss their limits (3.5 ns and 0.6 ns), see the open
-items. ``pix_clk`` has 1.387 ns and ``ring_clk`` 1.912 ns of insertion delay.
+In flow_5 the extracted insertion delay of ``core_clk`` from its pad to the registers is 3.355 ns
+at the slow corner (limit 3.5 ns), with a register skew of 0.624 ns, over its 0.6 ns limit (see
+the open items). ``pix_clk`` has 1.331 ns and ``ring_clk`` 1.852 ns of insertion delay.
 
 Resets and the pixel preamble
 -----------------------------
@@ -144,7 +145,7 @@ Board timing
 Every budget counts from the clock edge at the chip's pins. Outputs are timed into 10 pF each,
 inputs from a driver of the strength of ``sg13g2_buf_4``.
 
-.. list-table:: Functional mode, extracted, flow_3
+.. list-table:: Functional mode, extracted, flow_5 (scripts/interface_timing)
    :header-rows: 1
 
    * - Interface
@@ -155,23 +156,23 @@ inputs from a driver of the strength of ``sg13g2_buf_4``.
    * - Readout bus (west), ``pix_data``, ``pix_line_valid``, ``pix_frame_valid``
      - rising ``pix_clk`` at its pad
      - input delay 5.6 ns max, 0 ns min
-     - +1.690 ns
-     - +0.241 ns
+     - +0.667 ns
+     - +0.904 ns
    * - Coded output (east), ``out_data``, ``out_valid``, ``out_band_start``
      - rising ``out_clk`` at its pad
      - output delay 4.6 ns max, 0 ns min, 10 pF
-     - +3.831 ns
-     - +0.097 ns
+     - +4.061 ns
+     - +0.028 ns
    * - Ring input (north), ``ring_in``, ``ring_sel``
      - rising ``ring_clk``
      - input delay 45 ns max, 0 ns min
-     - +46.758 ns
-     - +0.344 ns
+     - +45.944 ns
+     - +0.515 ns
    * - Ring output (north), ``ring_out``
      - rising ``ring_clk``
      - output delay 40 ns max, 0 ns min
-     - +48.618 ns
-     - +2.642 ns
+     - +48.747 ns
+     - +2.591 ns
 
 ``out_clk`` is ``core_clk`` driven back out through an east output pad, so the words and their
 clock leave through the same kind of pad into the same load. A word changes after a rising edge of
@@ -181,7 +182,8 @@ output pad takes 3.7 to 4.5 ns and gives edges of about 2.5 ns, and ``out_clk`` 
 skew between ``out_clk`` and the data, so ``out_clk`` and the 18 data and flag lines must be routed
 with matched lengths. At the fast corner the output pad rises about 0.5 ns later than it falls, and
 the clock tree clocks the output registers late enough that the host's hold is met, by the
-0.097 ns given above.
+0.028 ns given above. The readout bus's setup slack is smaller than in flow_3 (+1.690 ns) because
+delay cells behind the pixel pads now cover the tester's hold in test mode.
 
 Note that the output pads' Liberty limits its load to 2.6 pF, so every output shows a capacitance
 violation at 10 pF in the timing reports. The delay tables reach 30 pF, and the figures above are
@@ -215,39 +217,41 @@ than ``scan_out`` follows the loaded state until the ``rst_n`` pulse that leaves
    * - ``scan_out``, and every other output
      - output delay 12 ns max, 0 ns min, 10 pF
 
-Shift and capture paths meet setup with over 16 ns to spare, and every output meets hold. Hold at
-some inputs is not met yet with the tester's 0 ns minimum:
+Shift and capture paths meet setup with over 16 ns to spare, and in flow_5 every input meets hold
+with the tester's 0 ns minimum:
 
-.. list-table:: Worst hold slack of the inputs in test mode, flow_3
+.. list-table:: Worst hold or removal slack of the inputs in test mode, flow_5 (scripts/interface_timing)
    :header-rows: 1
 
    * - Input
      - Slow corner
      - Fast corner
+   * - ``pix_data``
+     - +0.475 ns
+     - +0.041 ns
    * - ``pix_line_valid``
-     - -0.627 ns
-     - -0.374 ns
+     - +0.489 ns
+     - +0.055 ns
    * - ``pix_frame_valid``
-     - -0.562 ns
-     - -0.362 ns
-   * - ``scan_en``
-     - +0.146 ns
-     - -0.245 ns
-   * - ``ring_sel``
-     - +0.011 ns
-     - -0.121 ns
+     - +0.546 ns
+     - +0.088 ns
+   * - ``ring_sel``, ``ring_in``
+     - +0.724 ns, +0.651 ns
+     - +0.157 ns, +0.135 ns
+   * - ``scan_en``, ``scan_in``
+     - +1.177 ns, +0.814 ns
+     - +0.233 ns, +0.145 ns
    * - ``rst_n`` release (removal at the core's reset synchronizer)
-     - -0.335 ns
-     - -0.272 ns
+     - +0.598 ns
+     - +0.121 ns
 
-``pix_data``, ``ring_in`` and ``scan_in`` meet hold at both corners. Until the misses are mended in
-layout, the tester must change every input no earlier than 0.7 ns after the rising ``core_clk``
-edge at the pad, and release ``rst_n`` no earlier than 0.4 ns after it.
+The tester may therefore change every input at the rising ``core_clk`` edge at the pad. In flow_3
+the pixel inputs, ``scan_en``, ``ring_sel`` and ``rst_n`` missed by up to 0.627 ns.
 
 The four chains are balanced and contain every flop but the reset synchronizers and the first
 stage of each data synchronizer. They are stitched by location after global placement, so their
 order follows the layout and is written to ``build/flow/reports/scan_chains.txt`` by every run. In
-flow_3 they held:
+flow_5 they held:
 
 .. list-table::
    :header-rows: 1
@@ -257,24 +261,24 @@ flow_3 they held:
      - First flop
      - Last flop
    * - 0
-     - 1,498
+     - 1,515
      - ``u_core.u_tab4.rdata[0]``
-     - ``u_core.u_ref0.rdata[6]``
+     - ``u_core.u_ref0.rdata[31]``
    * - 1
-     - 1,499
-     - ``u_core.u_ref0.bist_addr_q[1]``
-     - ``u_core.u_ref1.rdata[0]``
+     - 1,515
+     - ``u_core.u_ref0.bist_addr_q[7]``
+     - ``u_core.u_ref0.rdata[53]``
    * - 2
-     - 1,499
-     - ``u_core.u_ref1.rdata[1]``
-     - ``u_core.u_ref1.bist_addr_q[9]``
+     - 1,515
+     - ``u_core.u_ref1.rdata[5]``
+     - ``u_core.u_ref1.rdata[22]``
    * - 3
-     - 1,499
-     - ``u_core.u_ref1.read_issued``
-     - ``u_core.u_ref1.rdata[44]``
+     - 1,515
+     - ``u_core.u_ref1.rdata[34]``
+     - ``u_core.u_ref_port.port_wdata[59]``
 
 A pattern shifted through each chain of the final netlist came back after exactly the chain's
-length in cycles (3,198 cycles of shift at 40 ns). The excerpt of that simulation is kept in
+length in cycles, on the final netlist of flow_5. The excerpt of that simulation is kept in
 ``runs/scan_shift_final.txt``.
 
 Memory BIST
@@ -292,7 +296,7 @@ BIST runs in functional mode (``test_mode`` 0) on all ten macros at once:
    ``u_band1``.
 4. Reload the tables and set ``ENABLE``. The next frame is a key frame.
 
-On the final netlist of flow_3 the bench's BIST run passed from four initial states, with
+On the final netlist of flow_5 the bench's BIST run passed from four initial states, with
 ``bist_done`` rising 20,512 cycles after the frame's last word and ``BIST_STATUS`` at 0x1. With
 one stuck cell planted in each of ``u_tab0``, ``u_tab2``, ``u_ref0``, ``u_ref2`` and ``u_band0``,
 ``BIST_STATUS`` read 0x697, which flags exactly those five macros. The excerpt is kept in
@@ -305,40 +309,43 @@ Power is taken from the bench's sustained workload (a changing scene at the full
 tile coded), its idle run (clocks running, no frame) and its static-scene run, on the final
 database with extracted parasitics at the typical corner.
 
-.. list-table:: Power, flow_3
+.. list-table:: Power, flow_5
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Standard cells at full load
-     - 20.90 mW
+     - 20.10 mW
      - reported
    * - Idle, standard cells
-     - 2.49 mW, 11.9% of full load
+     - 2.69 mW, 13.4% of full load
      - at most 15%
-   * - Static scene, standard cells
-     - 10.87 mW, 52.0% of full load
-     - at most 50%, missed
+   * - Static scene (90.7% of tiles skipped), standard cells
+     - 9.51 mW, 47.3% of full load
+     - at most 50%
+   * - Still scene (98.0% skipped), standard cells
+     - 8.67 mW, 43.1% of full load
+     - reported
    * - SRAM idle, worst macro (``u_tab4``)
      - 2.89% of its full load (estimate, abstract macro Liberty)
      - at most 5% each
    * - Whole chip at full load, sign-off's power check
-     - 66.83 mW
+     - 65.78 mW
      - reported
 
-.. list-table:: Static IR drop, flow_3, typical corner
+.. list-table:: Static IR drop, flow_5, typical corner
    :header-rows: 1
 
    * - Rail
      - Full load, fed from the five pads (sign-off)
      - BIST activity (own power check)
    * - VDD
-     - 3.50 mV, 0.292%
-     - 10.7 mV, 0.89%
+     - 3.16 mV, 0.263%
+     - 9.6 mV, 0.80%
    * - VSS
-     - 2.73 mV, 0.227%
-     - 9.7 mV, 0.81%
+     - 2.60 mV, 0.217%
+     - 7.5 mV, 0.62%
 
 The limit is 2% per rail at 1.25 times full load, which is 1.6% at the workload because static drop
 scales with current. Sign-off's check feeds each rail at its five pads. The BIST figure feeds the
@@ -350,39 +357,27 @@ Open items
 ----------
 
 The chip is not signed off. Each item below stands in the sign-off pending list with its figure
-from flow_3.
+from flow_5.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - flow_3
+     - flow_5
      - Limit
      - Effect on the board or tester
-   * - Static-scene power
-     - 10.87 mW, 52.0% of full load
-     - 50% (10.45 mW)
-     - 0.42 mW more than budgeted in a static scene
-   * - ``core_clk`` insertion delay and skew
-     - 3.671 ns, skew 0.887 ns (func) and 1.158 ns (shift)
-     - 3.5 ns, 0.6 ns
+   * - ``core_clk`` skew
+     - 0.624 ns (func), 0.886 ns (shift); insertion 3.355 ns passes
+     - 0.6 ns
      - none at the pins, since every port is timed with the real tree
-   * - Hold and removal in shift mode
-     - -0.627 ns at the pixel inputs, -0.335 ns from ``rst_n``
-     - 0 ns
-     - the tester delays those inputs as given under test mode
-   * - Slew and capacitance
-     - 2 slew misses at SRAM inputs (0.618 ns, limit 0.595) and 4 capacitance misses up to
-       336 fF (limit 300), slow corner
-     - kit limits
-     - none at the pins
    * - Clock-pin slew
-     - 224 ps on 17 of 6,011 clock pins, typical corner
+     - 195.5 ps on 2 of 6,076 clock pins, typical corner
      - 150 ps
      - none at the pins
-
-Commits after flow_3 mend the fill grid, the power check's reading of the bench's activity and part
-of the clock balance. They were checked on flow_3's database but not yet in a full run.
+   * - Capacitance in test mode
+     - 312.6 fF on one buffer of the scan enable's fanout tree, slow corner
+     - 300 fF
+     - none at the pins; the shift timing above includes it
 
 Hand-off views
 --------------

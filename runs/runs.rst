@@ -105,3 +105,19 @@ reached global or detailed routing.
      - 0
      - 0 router violations; kit DRC clean, also with its extra rules
      - 741,320
+   * - eco_trials_5
+     - the ECO alone on routed databases (flow_4's and this placement's), three trials before flow_5; see runs/flow_5.rst
+     - +0.288 to +0.325 (func, extracted)
+     -
+     - -0.017 (shift, fast, three register paths) in the last trial
+     -
+     -
+     -
+   * - flow_5
+     - ``make signoff`` from a fresh clone of a000217 (release attempt): filled GDS with seal ring, views, full sign-off, own checks
+     - +0.536 (func and bist, extracted)
+     - 0
+     - +0.028 (func, fast); shift +0.042 (fast)
+     - 0
+     - 0 router violations; kit DRC clean
+     - 742,355

@@ -55,3 +55,10 @@ power-split:
 	SPLIT_ODB=build/flow/6_final.odb SPLIT_SPEF=build/flow/6_final.typ.spef \
 	SPLIT_RUNS="workload $(CHECKS_DIR)/power/workload.saif static $(CHECKS_DIR)/power/static.saif still $(CHECKS_DIR)/power/still.saif idle $(CHECKS_DIR)/power/idle.saif" \
 	SPLIT_OUT=$(CHECKS_DIR)/power/split.tsv openroad -no_init -no_splash -exit -threads 4 scripts/power_split.tcl
+
+# Interface slacks of the final database for the tables of doc/integration.rst:
+# func setup (slow) and hold (fast) per interface, and the tester inputs' hold
+# in shift mode. A report, not a check.
+.PHONY: interface-timing
+interface-timing:
+	scripts/interface_timing $(abspath build/flow)

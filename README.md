@@ -11,25 +11,29 @@ The chip has 72 pads around one flat core of 32,100 logic cells and ten SRAM mac
 
 <img src="runs/layout_final.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of run flow_4 (commit 8f59d7e): the north row of four correction
+The picture shows the routed chip of run flow_5 (commit a000217): the north row of four correction
 table macros, the south row of the fourth table bank and the three reference banks, and the two
 band SRAMs in the middle columns above ``u_ref0`` and ``u_ref1``, with cell density and wires drawn
 over them.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. Run flow_4, one `make signoff`
-from a fresh clone of commit 8f59d7e with an empty `HOME` (2 h 43 min at 8 threads), built the
-filled GDS with seal ring and the hand-off views and ended in **SIGNOFF FAIL**: 26 sign-off checks
-pass, among them DRC (also with the kit's extra rules, run once on the same GDS), LVS, routing,
+The design is **not signed off**, and release 1.0 is not made. Run flow_5, one `make signoff`
+from a fresh clone of commit a000217 with an empty `HOME` (2 h 47 min at 8 threads), built the
+filled GDS with seal ring and the hand-off views and ended in **SIGNOFF FAIL**. Every timing item of
+sign-off passes in every mode and corner: func and bist setup and hold, and shift-mode hold and
+removal, which flow_4 missed. 25 sign-off checks pass, among them DRC, LVS, routing,
 antennas, IR drop, power, the bench on the RTL and both netlists with BIST and planted faults,
-the register-by-register comparison with the RTL, coverage and mutants. Open, each on a row of
-`signoff/pending`: one func and bist setup path (-0.313 ns, a read register placed far from its
-SRAM pin), shift-mode removal from `rst_n` and shift hold at the pixel inputs, one capacitance
-miss on that same SRAM pin, clock-pin slew on 3 pins, and clock skew with the SRAM pins and in
-shift mode. The `record` check failed because `runs/signoff.csv` still held the figures of flow_3.
-The static-scene power target, missed in flow_3, is met. runs/flow_4.rst gives each miss with its
-cause and the fix that has not been built yet.
+the proof that the final netlist equals the synthesised one, coverage and mutants. Open, each on
+a row of `signoff/pending`:
+clock-pin slew on 2 pins (195.5 ps at typical, limit 150), one capacitance miss in shift mode on
+the scan enable's fanout tree (312.6 fF, limit 300), and the own check of clock skew (0.624 ns in
+func, 0.886 ns in shift, limit 0.6). Three checks failed: `slack` only on its rule that a pending
+row with nothing under it must go (the flow_4 row stood in the run's commit and is removed now);
+`record`, since the figures had moved (`runs/signoff.csv` now holds flow_5's); and `rtl`, which
+reported 549 registers as differing from the RTL through 66 registers that synthesis merged,
+although the synthesised netlist is identical to flow_4's, which passed it, and `equiv` proves the
+final netlist equal to that netlist. runs/flow_5.rst gives each miss with its cause.
 
 **RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message. Since then commit
@@ -39,28 +43,28 @@ read pipeline, the drift settings and the skip flags (the static-scene power tar
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 88 MHz (11.36 ns), slow corner | -0.313 ns at one endpoint in func and bist, extracted: missed; typical +3.284, fast +4.285 | flow_4 |
-| Hold | met at slow and fast | func and bist +0.032 ns (fast); shift removal -0.617 ns from `rst_n` (slow) and shift hold -0.125 ns at the pixel inputs (fast): missed | flow_4 |
-| Insertion delay | at most 3.5 ns from the pad | core_clk 3.155 ns, pix_clk 1.343 ns, ring_clk 1.824 ns, extracted | flow_4 |
-| Skew | at most 0.6 ns | core_clk 0.436 ns func and bist; 0.696 ns with the SRAM clock pins and 0.789 ns in shift: missed; pix_clk 0.244, ring_clk 0.226 | flow_4 |
-| Clock-pin slew | at most 150 ps at typical | 163.9 ps on 3 of 6,076 pins: missed | flow_4 |
-| Band cycles, first to last word | at most 1,408 | 1,310 | flow_4 (bench) |
-| Band latency, last pixel to first word | at most 16 core cycles | 12 | flow_4 (bench) |
-| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 | flow_4 (synthesis) |
-| Core utilization | 53% | 52.3% (cells and macros over the core) | flow_4 |
-| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | flow_4 |
-| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | flow_4 |
-| Idle power / full load | at most 15% | 2.69 mW, 13.4% | flow_4 |
-| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.5% at 90.7% skipped; the still scene (98.0% skipped) 8.57 mW, 42.9% | flow_4 |
-| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_4 |
-| Full-load power | reported | standard cells 20.00 mW (typical, extracted) | flow_4 |
-| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.77% VDD, 0.61% VSS at the BIST activity | flow_4 |
-| Electrical | no pin over a limit | one: ``u_band1`` ``A_DOUT[56]`` at 145 fF (limit 64): missed | flow_4 |
-| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_4 |
-| DRC, LVS | clean | clean; kit deck with its extra rules clean (957 markers inside the kit's pad cells not counted) | flow_4 |
+| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.536 ns in func and bist, extracted; typical +2.956, fast +4.207 | flow_5 |
+| Hold | met at slow and fast | func and bist +0.028 ns (fast); shift hold +0.042 ns (fast) and removal from `rst_n` +0.121 ns (fast), +0.598 ns (slow) | flow_5 |
+| Insertion delay | at most 3.5 ns from the pad | core_clk 3.355 ns, pix_clk 1.331 ns, ring_clk 1.852 ns, extracted | flow_5 |
+| Skew | at most 0.6 ns | core_clk 0.624 ns func and bist, 0.704 ns with the SRAM clock pins, 0.886 ns in shift: missed; pix_clk 0.237, ring_clk 0.245 | flow_5 |
+| Clock-pin slew | at most 150 ps at typical | 195.5 ps on 2 of 6,076 pins: missed | flow_5 |
+| Band cycles, first to last word | at most 1,408 | 1,310 | flow_5 (bench) |
+| Band latency, last pixel to first word | at most 16 core cycles | 12 | flow_5 (bench) |
+| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 | flow_5 (synthesis) |
+| Core utilization | 53% | 52.3% (cells and macros over the core) | flow_5 |
+| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | flow_5 |
+| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | flow_5 |
+| Idle power / full load | at most 15% | 2.69 mW, 13.4% | flow_5 |
+| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | flow_5 |
+| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_5 |
+| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.78 mW (sign-off power check) | flow_5 |
+| Static IR drop at 1.25 x full load | at most 2% | 0.26% (sign-off's ir check); 0.80% VDD, 0.62% VSS at the BIST activity | flow_5 |
+| Electrical | no pin over a limit | one in shift mode: ``fanout14877`` (scan enable tree) at 312.6 fF (limit 300): missed | flow_5 |
+| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_5 |
+| DRC, LVS | clean | clean | flow_5 |
 
 The power figures are at the typical corner on the final database with its extracted SPEF; the
-windows and the split by unit and clock subtree are in runs/flow_4.rst and runs/power_split_4.rst.
+windows and the split by unit and clock subtree are in runs/flow_5.rst and runs/power_split_5.rst.
 Sign-off's own figures are in `build/signoff/fsc_chip/` after a run.
 
 ## Hand-off views
@@ -105,5 +109,8 @@ off.
   command and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
   power figures, gated flops). The memory BIST of all ten macros on the final netlist is the
   sign-off command's gate-level simulation of the bench's bist run.
+- After `make signoff`: `make power-split` splits the power by unit and clock subtree,
+  `make interface-timing` gives the board and tester slacks of doc/integration.rst, and
+  `scripts/worst_paths` and `make run-excerpts` write the excerpts kept in `runs/`.
 
 `build/` is a work folder and is not committed.
