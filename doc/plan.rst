@@ -487,14 +487,21 @@ with the SRAM clock pins, whose lead on the registers' mean is 0.22 to 0.23 ns. 
 extracted arrivals, capped at 3.3 ns after the pad. The routed figures are in the flow_4 record.
 
 Once routed, three effects that estimates do not show are corrected by the ECO on extracted
-parasitics. A clock net whose wire gives a sink an edge slower than 0.17 ns at the slow corner
-(about 0.14 ns at typical) even from a ``sg13g2_buf_16`` spans too far: its sinks are halved along
-the longer side and the far half gets a copy of the driver, fed from the same net, so both halves
-keep their number of levels (in flow_4, one leaf net of the tile coder spanned 387 um and gave
-163.9 ps at typical). An SRAM clock pin that leads the registers' mean by more than half a delay
-cell beyond ``macro_lead`` gets delay cells ahead of it, as far as that macro's read paths have
-setup slack (flow_4: ``u_ref2`` led by 0.445 ns and ``u_tab3`` by 0.360 ns, which set the skew
-with the SRAM pins at 0.696 ns). The test muxes are balanced in shift mode (section Shift mode).
+parasitics. In every round, a clock pin whose edge is slower than 0.16 ns at the slow corner
+counts as a miss in the round's score, and its net's driver, if below ``sg13g2_buf_16``, takes the
+next size; a net already driven by the largest buffer spans too far, and its sinks are parted at
+the widest gap between them along either side, and the far part gets a copy of the driver, fed
+from the same net, so both keep their number of levels (in flow_4, one leaf net of the tile coder
+spanned 387 um and gave 163.9 ps at typical). The gap matters: the slow edges left after
+routing are on leaf nets of the band buffer and the tile coder whose sinks lie on both sides of
+an SRAM, with the driver on one side, and in a trial on flow_5's routed database the halves taken
+at the median along the longer side each straddled the macro, so the copy landed beside it on the
+driver's side. In flow_5 the split ran in the first round only, and a net that turned slow later (``u_band_buffer.stage0_skip``, 195.5 ps at
+typical) stayed. In the first round, an SRAM clock pin that leads the registers' mean by more
+than half a delay cell beyond ``macro_lead`` gets delay cells ahead of it, as far as that
+macro's read paths have setup slack (flow_4: ``u_ref2`` led by 0.445 ns and ``u_tab3`` by 0.360 ns, which set the skew
+with the SRAM pins at 0.696 ns). The test muxes are balanced in shift mode in every round
+(section Shift mode).
 
 Tree cells of ``core_clk``, ``pix_clk`` and ``ring_clk`` together in flow_4: 864
 ``sg13g2_buf_4``, 418 ``sg13g2_buf_8`` and 51 ``sg13g2_buf_16``, with 273 delay cells and 17
@@ -546,6 +553,13 @@ hold or removal slack is below 0.06 ns, within the input's setup slack in func m
 session times at the same time, and ahead of each register endpoint whose shift-mode hold from
 another register is below 0.06 ns (scan paths out of the ring subtree, which still leads at the
 fast corner). Each round is then timed again in both modes, and the ECO keeps its best round.
+flow_5 balanced the ring mux in the first round only, and counted its one delay cell at the
+0.28 ns of a cell on a clock net, while a trial measured 0.08 ns for it at the slow corner: the
+ring subtree stayed 0.23 ns early on the core mean and the shift skew was 0.886 ns. The muxes
+are now balanced in every round, a cell counted at 0.1 ns. Nets that case analysis holds constant
+in func mode, such as the scan enable's fanout tree, switch in shift mode, so the ECO releases
+``scan_en`` and ``test_mode`` for its slew and capacitance check and repair (flow_5 left one
+scan-enable buffer at 312.6 fF against 300 in shift mode).
 
 Resets
 ------

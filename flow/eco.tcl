@@ -53,11 +53,27 @@ set_false_path -hold -to [get_ports {out_data[*] out_valid out_band_start}]
 read_extracted 6_2_route
 timing_figures
 
+# Nets that case analysis holds constant in func mode, such as the scan
+# enable's fanout tree, switch in shift mode, where sign-off judges them too:
+# the electrical check and repair release the test controls, as the placement
+# repair does, and hold them again for timing.
+proc release_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+proc hold_test_controls {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Arrivals are read from the timing graph directly, so it is brought up
+  # to date here.
+  sta::worst_slack_cmd max
+}
+
 # Pins over a slew or capacitance limit at any corner. The pads' own pins
 # toward the board carry the board load and are left out.
 proc electrical_pins {} {
   set report $::report_dir/eco_electrical.rpt
+  release_test_controls
   report_check_types -max_slew -max_capacitance -violators > $report
+  hold_test_controls
   set channel [open $report]
   set pins {}
   foreach line [split [read $channel] "\n"] {
@@ -316,7 +332,12 @@ proc delay_shift_endpoints {figures} {
 # inputs of their clock muxes, which no functional path sees. A subtree whose
 # mean arrival is early on the other core_clk registers gets delay cells
 # ahead of its mux's test input, as far as its latest register stays below
-# the latest of the others.
+# the latest of the others. In a trial on the routed database of flow_5 a
+# delay cell there moved the subtree's mean by 0.08 ns at the slow corner, below
+# the 0.28 ns that the tree's balance counts for a cell on a clock net; the
+# room is counted at the delay cell's own slow figure.
+set mux_cell_delay 0.1
+set mux_room_delay 0.2
 proc balance_test_muxes {figures} {
   lassign [dict get $figures sinks,core] core_low core_mean core_high
   foreach mux {u_core.u_pix_clk_mux.u_mux u_core.u_ring_clk_mux.u_mux} {
@@ -324,8 +345,8 @@ proc balance_test_muxes {figures} {
       continue
     }
     lassign [dict get $figures sinks,$mux] low mean high
-    set need [expr {round(($core_mean - $mean) / $::cell_delay)}]
-    set room [expr {int(($core_high - $high) / $::room_delay)}]
+    set need [expr {round(($core_mean - $mean) / $::mux_cell_delay)}]
+    set room [expr {int(($core_high - $high) / $::mux_room_delay)}]
     set cells [expr {max(0, min($need, $room))}]
     puts [format "%s: shift arrivals %.3f to %.3f, mean %.3f against %.3f; %d delay cells at its test input" \
       $mux $low $high $mean $core_mean $cells]
@@ -380,16 +401,23 @@ proc balance_sram_clocks {} {
 
 # CLOCK NET SPAN
 # A clock net whose wire gives a sink a slow edge even from the largest
-# buffer spans too far. Its sinks are halved along the longer side, and the
+# buffer spans too far. Its sinks are parted in two, and the
 # half farther from the driver gets a copy of the driver of its own, fed from
 # the same net, so that both halves keep the same number of levels. Where the
-# driver is fed by a delay cell, a gate or a full net, the far half gets a
-# buffer of its own below the driver instead.
+# driver is a gate, a mux or a delay cell, or is fed by one or by a full
+# net, the far half gets a buffer of its own below the driver instead. A
+# buffer below the largest size is first given the next size.
 set clone_count 0
-proc split_slow_clock_nets {limit} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach inst [$block getInsts] {
+# Sign-off's limit is 150 ps at the typical corner. flow_5 left
+# u_band_buffer.stage0_skip at 0.196 ns typical, and a trial on its routed
+# database, whose first round left that net alone, gave the same pin 0.227 ns
+# at the slow corner: 0.16 ns slow keeps about 0.14 ns typical.
+set clock_slew_limit 0.16
+set clock_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16}
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
@@ -404,9 +432,43 @@ proc split_slow_clock_nets {limit} {
       }
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $limit} {
-        dict set nets [[$iterm getNet] getName] 1
+        lappend pins $iterm
       }
     }
+  }
+  return $pins
+}
+
+# The sinks are parted at the widest gap between them along either side,
+# so that sinks on the two sides of an SRAM fall into different halves: in a
+# trial on flow_5's routed database, halves taken at the median along the
+# longer side each straddled a macro, and the copy for the far half landed
+# beside the macro on the driver's side. Without a gap of 20 um the sinks
+# are halved at the median along the longer side.
+proc split_at_gap {items} {
+  set best_gap 0.0
+  set best {}
+  foreach index {1 2} {
+    set sorted [lsort -real -index $index $items]
+    for {set at 1} {$at < [llength $sorted]} {incr at} {
+      set gap [expr {[lindex $sorted $at $index] - [lindex $sorted [expr {$at - 1}] $index]}]
+      if {$gap > $best_gap} {
+        set best_gap $gap
+        set best [list [lrange $sorted 0 [expr {$at - 1}]] [lrange $sorted $at end]]
+      }
+    }
+  }
+  if {$best_gap < 20.0} {
+    return [bisect $items]
+  }
+  return $best
+}
+
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach iterm [slow_clock_pins $limit] {
+    dict set nets [[$iterm getNet] getName] 1
   }
   set split 0
   foreach name [dict keys $nets] {
@@ -417,17 +479,27 @@ proc split_slow_clock_nets {limit} {
     }
     set driver_inst [$driver getInst]
     set master [$driver_inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-      puts "$name: driven by [$master getName], not split"
+    # A buffer below the largest size takes the next one first: a leaf net's
+    # slow edge mostly comes from its buffer's drive, and a larger buffer
+    # keeps the net's sinks on one level without a wire to a new cell.
+    if {[dict exists $::clock_upsize [$master getName]]} {
+      set size [dict get $::clock_upsize [$master getName]]
+      replace_cell [$driver_inst getName] $size
+      puts "$name: [$driver_inst getName] takes $size"
+      incr split
       continue
     }
     # The copy loads the net above with another buffer input and its wire,
     # which only a buffer of size 8 or more drives without a slow edge: a
-    # delay cell there gave the copy a 1.2 ns edge in a trial.
-    set input_net [[$driver_inst findITerm A] getNet]
-    set feeder [$input_net getFirstOutput]
-    set copy [expr {$feeder ne "NULL" && [llength [$input_net getITerms]] <= 8
-      && [regexp {^sg13g2_buf_(8|16)$} [[[$feeder getInst] getMaster] getName]]}]
+    # delay cell there gave the copy a 1.2 ns edge in a trial. A gate, a mux
+    # or a delay cell is not copied either.
+    set copy 0
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set input_net [[$driver_inst findITerm A] getNet]
+      set feeder [$input_net getFirstOutput]
+      set copy [expr {$feeder ne "NULL" && [llength [$input_net getITerms]] <= 8
+        && [regexp {^sg13g2_buf_(8|16)$} [[[$feeder getInst] getMaster] getName]]}]
+    }
     set items {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -437,7 +509,7 @@ proc split_slow_clock_nets {limit} {
     if {[llength $items] < 2} {
       continue
     }
-    lassign [bisect $items] first second
+    lassign [split_at_gap $items] first second
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [group_centre $first] first_x first_y
     lassign [group_centre $second] second_x second_y
@@ -450,6 +522,10 @@ proc split_slow_clock_nets {limit} {
       set far_x $first_x
       set far_y $first_y
     }
+    # The copy goes to the centre of the far half. The slow edges of flow_5
+    # were on leaf nets whose sinks lie on both sides of an SRAM, with the
+    # driver on one side: a copy halfway lands beside the macro on the
+    # driver's side, and its own wire still crosses it.
     lassign [legal_point $far_x $far_y] far_x far_y
     set clone_name eco_clock_split_[incr ::clone_count]
     if {!$copy} {
@@ -478,12 +554,13 @@ proc split_slow_clock_nets {limit} {
       [llength $items] $clone_name $far_x $far_y]
     incr split
   }
-  puts "$split clock nets split"
+  puts "$split clock nets with slow sink edges upsized or split"
 }
 
 # ROUNDS
 # A round's score is the sum of its negative slacks, func and shift, less
-# 0.02 ns for each pin over a slew or capacitance limit. Its database is kept
+# 0.02 ns for each pin over a slew or capacitance limit and for each clock
+# pin whose edge is slower than the split limit. Its database is kept
 # as 6_3_eco_N, and the best one becomes 6_3_eco.
 proc round_score {setup hold shift misses} {
   return [expr {min($setup, 0.0) + min($hold, 0.0) + min($shift, 0.0) - 0.02 * $misses}]
@@ -533,9 +610,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   puts "$upsized clock buffers upsized"
-  if {$round == 1} {
-    split_slow_clock_nets 0.17
-  }
+  split_slow_clock_nets $clock_slew_limit
 
   # CLOCK BALANCE
   # The tree was balanced on placement estimates, and extraction finds the
@@ -558,16 +633,18 @@ for {set round 1} {$round <= 4} {incr round} {
     puts [format "%s: sinks from %.3f ns, latest register %.3f ns, %d delay cells" \
       $balance_clock $earliest $latest $inserted]
   }
+  set balance_clock core_clk
   if {$round == 1} {
-    set balance_clock core_clk
     balance_sram_clocks
-    balance_test_muxes $shift
   }
+  balance_test_muxes $shift
   delay_tester_inputs $shift
   delay_shift_endpoints $shift
   timing_figures
 
+  release_test_controls
   repair_design
+  hold_test_controls
   buffer_electrical_misses
   repair_timing -setup -setup_margin 0.02
   # Hold buffers are timed on wire-load estimates until they are routed, and
@@ -652,6 +729,9 @@ for {set round 1} {$round <= 4} {incr round} {
   read_extracted 6_3_eco_$round
   lassign [timing_figures] setup hold
   set misses [llength [electrical_pins]]
+  set slow_clocks [llength [slow_clock_pins $clock_slew_limit]]
+  puts "$slow_clocks clock pins with an edge over $clock_slew_limit ns at the slow corner"
+  incr misses $slow_clocks
   set shift [shift_timing 6_3_eco_$round]
   set score [round_score $setup $hold [shift_hold $shift] $misses]
   puts [format "ECO round %d: func setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d electrical pins, score %.3f" \
