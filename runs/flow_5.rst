@@ -211,11 +211,14 @@ to free the machine for the records; it gave no figures.
 What ran and what did not
 -------------------------
 
-Everything that ``make signoff`` runs ran to its end. The kit's DRC deck with its extra rules ran
-once on this run's GDS (``signoff run signoff/fsc_chip_extra.toml --only drc``, own output
-folder), started at 19:14 on this run's GDS beside the run's own sign-off: it had not ended
-when this record was written (20:40), so it has no result here, and flow_4's clean result with
-the same fill script stands as the last one. The worst path of every mode and corner is in runs/paths_5.txt
+Everything that ``make signoff`` runs ran to its end. The kit's DRC deck with its extra rules
+(``signoff run signoff/fsc_chip_extra.toml --only drc``, own output folder) was started at 19:14
+on this run's GDS beside the run's own sign-off, and had not ended when this record was first
+written (20:40); it stopped with the session, its deck sets front, wells, density and extra 1 to 5
+clean and the back-end deck and extra set 0 unfinished. Started again on the same GDS in the next
+session with ``-j 4``, it passed 3 of 3 items in 6,840 s: no marker outside the kit's black boxes,
+and the 957 Pad.fR markers where a bond pad meets its I/O cell inside them, not counted, as in
+flow_4. The worst path of every mode and corner is in runs/paths_5.txt
 (scripts/worst_paths), the interface slacks in runs/interface_timing_5.txt
 (scripts/interface_timing, ``make interface-timing``) and the clock report in
 runs/clock_report_5.txt. Excerpts:
