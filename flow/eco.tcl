@@ -557,6 +557,109 @@ proc split_slow_clock_nets {limit} {
   puts "$split clock nets with slow sink edges upsized or split"
 }
 
+# LATE BRANCHES
+# The tree step trims early subtrees with delay cells on placement
+# estimates, and once routed a subtree behind such cells can end up the
+# latest of all: in a trial on flow_5's routed database the control
+# registers of u_band1 sat 0.16 ns behind all others, behind a clock gate and
+# two trim cells, and set the register skew at 0.656 ns. A branch is late
+# where the registers below a delay cell of the tree arrive more than
+# late_margin after the 99th percentile of all registers; its cell comes out,
+# if no sink below it then comes before the earliest register. Only the cell
+# nearest the root of such a chain goes in one round, since arrivals are not
+# timed again in between. A trial that judged branches against the earliest
+# register instead took 22 cells out before the first balance, which put 135
+# back.
+set late_margin 0.1
+proc trim_late_branches {{dry 0}} {
+  set block [ord::get_db_block]
+  set ::balance_clock core_clk
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [clock_arrival $pin core_clk]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set earliest [lindex $arrivals 0]
+  set bulk [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
+  puts [format "core_clk registers from %.3f ns, 99th percentile %.3f ns, latest %.3f ns" \
+    $earliest $bulk [lindex $arrivals end]]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL"} {
+      continue
+    }
+    set in_arrival [clock_arrival [get_pins [$inst getName]/A] core_clk]
+    set out_arrival [clock_arrival [get_pins [$inst getName]/X] core_clk]
+    if {$in_arrival eq "" || $out_arrival eq ""} {
+      continue
+    }
+    set latest [latest_register $output_net]
+    if {$latest <= $bulk + $::late_margin} {
+      continue
+    }
+    lassign [sink_window $output_net] low high
+    set cell [expr {$out_arrival - $in_arrival}]
+    if {$low eq "" || $low - $cell < $earliest} {
+      continue
+    }
+    dict set candidates [$inst getName] [list $cell $latest $low]
+  }
+  set removed 0
+  dict for {name figures} $candidates {
+    # A candidate below another one waits for a later round.
+    set inst [$block findInst $name]
+    set above 0
+    set net [[$inst findITerm A] getNet]
+    for {set depth 0} {$depth < 30} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      if {[dict exists $candidates [$driver_inst getName]]} {
+        set above 1
+        break
+      }
+      if {![is_tree_node $driver_inst]} {
+        break
+      }
+      set input [$driver_inst findITerm [expr {[is_clock_gate $driver_inst] ? "CLK" : "A"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$above} {
+      continue
+    }
+    lassign $figures cell latest low
+    puts [format "%s: registers below up to %.3f ns, earliest sink %.3f ns, against the earliest register %.3f ns; the cell (%.3f ns) comes out" \
+      $name $latest $low $earliest $cell]
+    if {$dry} {
+      continue
+    }
+    remove_buffers [get_cells $name]
+    if {[$block findInst $name] ne "NULL"} {
+      puts "$name: not removed"
+      continue
+    }
+    incr removed
+  }
+  puts "$removed delay cells taken out of late branches"
+}
+
 # ROUNDS
 # A round's score is the sum of its negative slacks, func and shift, less
 # 0.02 ns for each pin over a slew or capacitance limit and for each clock
@@ -589,6 +692,14 @@ for {set round 1} {$round <= 4} {incr round} {
   # REPAIR
   # Cells that the repair leaves alone are locked around legalization, so only
   # new and resized cells move.
+  # Late branches lose a delay cell before the incremental global route
+  # starts, in the first round, whose session has no global route yet: inside
+  # the incremental window the resizer's removal stopped on GRT-0703 in a
+  # trial, and taking the cell out of the database directly crashed the
+  # router's update.
+  if {$round == 1} {
+    trim_late_branches
+  }
   remove_fillers
   global_route -start_incremental
 
@@ -611,6 +722,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts "$upsized clock buffers upsized"
   split_slow_clock_nets $clock_slew_limit
+
 
   # CLOCK BALANCE
   # The tree was balanced on placement estimates, and extraction finds the
