@@ -503,6 +503,19 @@ macro's read paths have setup slack (flow_4: ``u_ref2`` led by 0.445 ns and ``u_
 with the SRAM pins at 0.696 ns). The test muxes are balanced in shift mode in every round
 (section Shift mode).
 
+The tree step trims early subtrees with delay cells on placement estimates, and once routed such
+a subtree can end up the latest of all. In a trial on flow_5's routed database with the ECO of
+commit 83b9d17, the control registers of ``u_band1`` sat behind a clock gate and two trim cells
+(0.23 and 0.25 ns) 0.16 ns after every other register, and set the register skew at 0.656 ns;
+without that group it was about 0.49 ns. In the first round, before the incremental route
+begins, a delay cell of the ``core_clk`` tree therefore comes out where the registers below it
+arrive more than 0.1 ns after the 99th percentile of all registers, provided that no sink below
+it then comes before the earliest register. Only the cell nearest the root of such a chain goes
+in one round. Judged against the earliest register instead, a trial took 22 cells out before the
+first balance, which put 135 back. Removing the cell inside the incremental route's window
+stopped the router (GRT-0703, or a crash when the cell was taken out of the database directly),
+so the step runs before the window opens.
+
 Tree cells of ``core_clk``, ``pix_clk`` and ``ring_clk`` together in flow_4: 864
 ``sg13g2_buf_4``, 418 ``sg13g2_buf_8`` and 51 ``sg13g2_buf_16``, with 273 delay cells and 17
 buffers closing trim chains. Run flow_3 used the stock builder: 2,619 clock cells, with 373

@@ -121,3 +121,11 @@ reached global or detailed routing.
      - 0
      - 0 router violations; kit DRC clean
      - 742,355
+   * - flow_6
+     - ``make signoff`` from a fresh clone of e91f6e7 (release attempt): filled GDS with seal ring, views, full sign-off, own checks
+     - +0.498 (func and bist, extracted)
+     - 0
+     - +0.029 (func, fast); shift +0.065 (fast)
+     - 0
+     - 0 router violations; kit DRC clean
+     - 744,599
