@@ -7,11 +7,11 @@ and BIST pins on the south side. These notes are for the board and test engineer
 needs from the board, what it gives at its pins, and how it is tested. The ports, the stream and
 the registers are specified in *Alturas-FSC interface*, and the design in *Alturas-FSC design*.
 
-Figures come from run flow_3 (commit 60dd552) unless another run is named. Run flow_5 (commit
-a000217) is the latest full run of ``make signoff``; its board and tester timing, power and IR
-drop are given below where flow_5 is named, and the rest of its figures are in runs/flow_5.rst.
-The chip is not signed off. What is still missed is listed under open items at the end and, for
-flow_5, in runs/flow_5.rst.
+Figures come from run flow_3 (commit 60dd552) unless another run is named. Run flow_7 (commit
+0489b6b) is the latest full run of ``make signoff``; its clock and board and tester timing are
+given below where flow_7 is named, power, IR drop and scan where flow_5 is named (run flow_5,
+commit a000217), and the rest of its figures are in runs/flow_7.rst. The chip is not signed off.
+What is still open is listed under open items at the end and, for flow_7, in runs/flow_7.rst.
 
 Pads and supplies
 -----------------
@@ -91,9 +91,10 @@ The three input clocks need no phase or frequency relation. ``core_clk`` must ru
 are expected, because it also clocks the memories. ``pix_clk`` may stop after the last pixel of a
 frame, since that pixel is already in the chip. In test mode every domain runs on ``core_clk``.
 
-In flow_5 the extracted insertion delay of ``core_clk`` from its pad to the registers is 3.355 ns
-at the slow corner (limit 3.5 ns), with a register skew of 0.624 ns, over its 0.6 ns limit (see
-the open items). ``pix_clk`` has 1.331 ns and ``ring_clk`` 1.852 ns of insertion delay.
+In flow_7 the extracted insertion delay of ``core_clk`` from its pad is 3.140 ns to the registers
+and 3.244 ns to the latest SRAM clock pin at the slow corner (limit 3.5 ns), with a register skew
+of 0.449 ns in every mode and 0.594 ns with the SRAM clock pins (limit 0.6 ns). ``pix_clk`` has
+1.332 ns and ``ring_clk`` 1.818 ns of insertion delay.
 
 Resets and the pixel preamble
 -----------------------------
@@ -145,7 +146,7 @@ Board timing
 Every budget counts from the clock edge at the chip's pins. Outputs are timed into 10 pF each,
 inputs from a driver of the strength of ``sg13g2_buf_4``.
 
-.. list-table:: Functional mode, extracted, flow_5 (scripts/interface_timing)
+.. list-table:: Functional mode, extracted, flow_7 (scripts/interface_timing)
    :header-rows: 1
 
    * - Interface
@@ -156,23 +157,23 @@ inputs from a driver of the strength of ``sg13g2_buf_4``.
    * - Readout bus (west), ``pix_data``, ``pix_line_valid``, ``pix_frame_valid``
      - rising ``pix_clk`` at its pad
      - input delay 5.6 ns max, 0 ns min
-     - +0.667 ns
-     - +0.904 ns
+     - +0.695 ns
+     - +0.916 ns
    * - Coded output (east), ``out_data``, ``out_valid``, ``out_band_start``
      - rising ``out_clk`` at its pad
      - output delay 4.6 ns max, 0 ns min, 10 pF
-     - +4.061 ns
-     - +0.028 ns
+     - +4.057 ns
+     - +0.029 ns
    * - Ring input (north), ``ring_in``, ``ring_sel``
      - rising ``ring_clk``
      - input delay 45 ns max, 0 ns min
-     - +45.944 ns
-     - +0.515 ns
+     - +45.672 ns
+     - +0.613 ns
    * - Ring output (north), ``ring_out``
      - rising ``ring_clk``
      - output delay 40 ns max, 0 ns min
-     - +48.747 ns
-     - +2.591 ns
+     - +48.772 ns
+     - +2.578 ns
 
 ``out_clk`` is ``core_clk`` driven back out through an east output pad, so the words and their
 clock leave through the same kind of pad into the same load. A word changes after a rising edge of
@@ -182,7 +183,7 @@ output pad takes 3.7 to 4.5 ns and gives edges of about 2.5 ns, and ``out_clk`` 
 skew between ``out_clk`` and the data, so ``out_clk`` and the 18 data and flag lines must be routed
 with matched lengths. At the fast corner the output pad rises about 0.5 ns later than it falls, and
 the clock tree clocks the output registers late enough that the host's hold is met, by the
-0.028 ns given above. The readout bus's setup slack is smaller than in flow_3 (+1.690 ns) because
+0.029 ns given above. The readout bus's setup slack is smaller than in flow_3 (+1.690 ns) because
 delay cells behind the pixel pads now cover the tester's hold in test mode.
 
 Note that the output pads' Liberty limits its load to 2.6 pF, so every output shows a capacitance
@@ -217,33 +218,33 @@ than ``scan_out`` follows the loaded state until the ``rst_n`` pulse that leaves
    * - ``scan_out``, and every other output
      - output delay 12 ns max, 0 ns min, 10 pF
 
-Shift and capture paths meet setup with over 16 ns to spare, and in flow_5 every input meets hold
+Shift and capture paths meet setup with over 16 ns to spare, and in flow_7 every input meets hold
 with the tester's 0 ns minimum:
 
-.. list-table:: Worst hold or removal slack of the inputs in test mode, flow_5 (scripts/interface_timing)
+.. list-table:: Worst hold or removal slack of the inputs in test mode, flow_7 (scripts/interface_timing)
    :header-rows: 1
 
    * - Input
      - Slow corner
      - Fast corner
    * - ``pix_data``
-     - +0.475 ns
-     - +0.041 ns
+     - +0.581 ns
+     - +0.080 ns
    * - ``pix_line_valid``
-     - +0.489 ns
-     - +0.055 ns
+     - +0.531 ns
+     - +0.079 ns
    * - ``pix_frame_valid``
-     - +0.546 ns
-     - +0.088 ns
+     - +0.588 ns
+     - +0.113 ns
    * - ``ring_sel``, ``ring_in``
-     - +0.724 ns, +0.651 ns
-     - +0.157 ns, +0.135 ns
+     - +0.626 ns, +0.556 ns
+     - +0.121 ns, +0.099 ns
    * - ``scan_en``, ``scan_in``
-     - +1.177 ns, +0.814 ns
-     - +0.233 ns, +0.145 ns
+     - +0.812 ns, +0.657 ns
+     - +0.122 ns, +0.122 ns
    * - ``rst_n`` release (removal at the core's reset synchronizer)
-     - +0.598 ns
-     - +0.121 ns
+     - +0.600 ns
+     - +0.124 ns
 
 The tester may therefore change every input at the rising ``core_clk`` edge at the pad. In flow_3
 the pixel inputs, ``scan_en``, ``ring_sel`` and ``rst_n`` missed by up to 0.627 ns.
@@ -356,28 +357,21 @@ current.
 Open items
 ----------
 
-The chip is not signed off. Each item below stands in the sign-off pending list with its figure
-from flow_5.
+The chip is not signed off. In flow_7 every target that the board or tester sees is met, and the
+one open item is the sign-off command's comparison of the final netlist with the RTL, which stands
+in the sign-off pending list as a fault of the command.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - flow_5
-     - Limit
+     - flow_7
      - Effect on the board or tester
-   * - ``core_clk`` skew
-     - 0.624 ns (func), 0.886 ns (shift); insertion 3.355 ns passes
-     - 0.6 ns
-     - none at the pins, since every port is timed with the real tree
-   * - Clock-pin slew
-     - 195.5 ps on 2 of 6,076 clock pins, typical corner
-     - 150 ps
-     - none at the pins
-   * - Capacitance in test mode
-     - 312.6 fF on one buffer of the scan enable's fanout tree, slow corner
-     - 300 fF
-     - none at the pins; the shift timing above includes it
+   * - Final netlist against the RTL (sign-off's rtl check)
+     - fails inside the full sign-off run (550 of 6,078 registers reported, through registers that
+       synthesis merges); the same check run alone on the same netlist proves every register
+     - none: the netlist's function is that of the RTL by the separate run, and the full run proves
+       the final netlist equal to the synthesised one
 
 Hand-off views
 --------------

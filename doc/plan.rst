@@ -514,7 +514,9 @@ it then comes before the earliest register. Only the cell nearest the root of su
 in one round. Judged against the earliest register instead, a trial took 22 cells out before the
 first balance, which put 135 back. Removing the cell inside the incremental route's window
 stopped the router (GRT-0703, or a crash when the cell was taken out of the database directly),
-so the step runs before the window opens.
+so the step runs before the window opens. In run flow_7 it took out two cells (0.20 and 0.22 ns),
+and the extracted register skew came to 0.449 ns in func, bist and shift, 0.594 ns with the SRAM
+clock pins, at an insertion of 3.244 ns (flow_6, without the step: 0.656 ns and 3.311 ns).
 
 Tree cells of ``core_clk``, ``pix_clk`` and ``ring_clk`` together in flow_4: 864
 ``sg13g2_buf_4``, 418 ``sg13g2_buf_8`` and 51 ``sg13g2_buf_16``, with 273 delay cells and 17

@@ -143,8 +143,11 @@ Misses and their causes
   synthesised netlist is that of flow_5 and flow_4, the run's ``equiv`` check proves the final
   netlist equal to it on all registers, and in the record of flow_5 a run of the rtl check alone
   on the same netlist proved every register in 82 s. The layout therefore did not change the
-  logic. The check ran while flow_7's ECO used 8 threads beside this run's sign-off at ``-j 8``;
-  flow_7, whose sign-off had the machine to itself, is the comparison (runs/flow_7.rst).
+  logic. The check ran while flow_7's ECO used 8 threads beside this run's sign-off at ``-j 8``.
+  After the run, the same check alone (``signoff run signoff/fsc_chip.toml --only rtl -j 2``,
+  own output folder) on this run's database passed 6 of 6 items in 134 s, every register proved;
+  flow_7's full run, with a lighter machine, failed it the same way (runs/flow_7.rst), so it stands
+  in signoff/pending as a fault of the command.
 - **Clock skew (own check)**: core_clk register skew 0.656 ns in func, bist and shift (limit
   0.6), also with the SRAM clock pins; insertion 3.311 ns passes. The earliest registers
   (2.912 ns) are ``u_correction``'s read registers, and the latest (3.568 ns) the control
@@ -159,8 +162,8 @@ What ran and what did not
 
 Everything that ``make signoff`` runs ran to its end. The run shared the machine: from 01:30 a
 second release attempt (run flow_7, commit 0489b6b) ran its flow beside it at the same thread
-count, and for 1 h 20 min an ECO trial of that commit ran as well, stopped once flow_7's own ECO
-began; this run's sign-off ran beside flow_7's ECO. The kit's DRC deck with its extra rules was
+count, and from 01:41 to 03:16 an ECO trial of that commit ran as well, stopped half an hour after
+flow_7's own ECO began; this run's sign-off ran beside flow_7's ECO. The kit's DRC deck with its extra rules was
 not run on this GDS; flow_5's GDS, made by the same fill and seal-ring scripts, passed it. The
 worst path of every mode and corner is in runs/paths_6.txt (scripts/worst_paths) and the clock
 report in runs/clock_report_6.txt.
