@@ -9,7 +9,7 @@ the registers are specified in *Alturas-FSC interface*, and the design in *Altur
 
 Figures come from run flow_3 (commit 60dd552) unless another run is named. Run flow_7 (commit
 0489b6b) is the latest full run of ``make signoff``; its clock and board and tester timing are
-given below where flow_7 is named, power, IR drop and scan where flow_5 is named (run flow_5,
+given below where flow_7 is named, the power split and earlier figures where flow_5 is named (run flow_5,
 commit a000217), and the rest of its figures are in runs/flow_7.rst. The chip is not signed off.
 What is still open is listed under open items at the end and, for flow_7, in runs/flow_7.rst.
 
@@ -279,7 +279,7 @@ flow_5 they held:
      - ``u_core.u_ref_port.port_wdata[59]``
 
 A pattern shifted through each chain of the final netlist came back after exactly the chain's
-length in cycles, on the final netlist of flow_5. The excerpt of that simulation is kept in
+length in cycles, on the final netlist of flow_7. The excerpt of that simulation is kept in
 ``runs/scan_shift_final.txt``.
 
 Memory BIST
@@ -297,7 +297,7 @@ BIST runs in functional mode (``test_mode`` 0) on all ten macros at once:
    ``u_band1``.
 4. Reload the tables and set ``ENABLE``. The next frame is a key frame.
 
-On the final netlist of flow_5 the bench's BIST run passed from four initial states, with
+On the final netlist of flow_7 the bench's BIST run passed from four initial states, with
 ``bist_done`` rising 20,512 cycles after the frame's last word and ``BIST_STATUS`` at 0x1. With
 one stuck cell planted in each of ``u_tab0``, ``u_tab2``, ``u_ref0``, ``u_ref2`` and ``u_band0``,
 ``BIST_STATUS`` read 0x697, which flags exactly those five macros. The excerpt is kept in
@@ -310,7 +310,7 @@ Power is taken from the bench's sustained workload (a changing scene at the full
 tile coded), its idle run (clocks running, no frame) and its static-scene run, on the final
 database with extracted parasitics at the typical corner.
 
-.. list-table:: Power, flow_5
+.. list-table:: Power, flow_7
    :header-rows: 1
 
    * - Figure
@@ -332,20 +332,20 @@ database with extracted parasitics at the typical corner.
      - 2.89% of its full load (estimate, abstract macro Liberty)
      - at most 5% each
    * - Whole chip at full load, sign-off's power check
-     - 65.78 mW
+     - 65.72 mW
      - reported
 
-.. list-table:: Static IR drop, flow_5, typical corner
+.. list-table:: Static IR drop, flow_7, typical corner
    :header-rows: 1
 
    * - Rail
      - Full load, fed from the five pads (sign-off)
      - BIST activity (own power check)
    * - VDD
-     - 3.16 mV, 0.263%
-     - 9.6 mV, 0.80%
+     - 2.98 mV, 0.248%
+     - 9.3 mV, 0.78%
    * - VSS
-     - 2.60 mV, 0.217%
+     - 2.60 mV, 0.216%
      - 7.5 mV, 0.62%
 
 The limit is 2% per rail at 1.25 times full load, which is 1.6% at the workload because static drop

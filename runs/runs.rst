@@ -129,3 +129,11 @@ reached global or detailed routing.
      - 0
      - 0 router violations; kit DRC clean
      - 744,599
+   * - flow_7
+     - ``make signoff`` from a fresh clone of 0489b6b (release attempt): filled GDS with seal ring, views, full sign-off, own checks, all own checks met
+     - +0.488 (func and bist, extracted)
+     - 0
+     - +0.029 (func, fast); shift +0.062 (fast)
+     - 0
+     - 0 router violations; kit DRC clean
+     - 743,699

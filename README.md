@@ -11,29 +11,30 @@ The chip has 72 pads around one flat core of 32,100 logic cells and ten SRAM mac
 
 <img src="runs/layout_final.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of run flow_5 (commit a000217): the north row of four correction
+The picture shows the routed chip of run flow_7 (commit 0489b6b): the north row of four correction
 table macros, the south row of the fourth table bank and the three reference banks, and the two
 band SRAMs in the middle columns above ``u_ref0`` and ``u_ref1``, with cell density and wires drawn
 over them.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. Run flow_5, one `make signoff`
-from a fresh clone of commit a000217 with an empty `HOME` (2 h 47 min at 8 threads), built the
-filled GDS with seal ring and the hand-off views and ended in **SIGNOFF FAIL**. Every timing item of
-sign-off passes in every mode and corner: func and bist setup and hold, and shift-mode hold and
-removal, which flow_4 missed. 25 sign-off checks pass, among them DRC, LVS, routing,
-antennas, IR drop, power, the bench on the RTL and both netlists with BIST and planted faults,
-the proof that the final netlist equals the synthesised one, coverage and mutants. Open, each on
-a row of `signoff/pending`:
-clock-pin slew on 2 pins (195.5 ps at typical, limit 150), one capacitance miss in shift mode on
-the scan enable's fanout tree (312.6 fF, limit 300), and the own check of clock skew (0.624 ns in
-func, 0.886 ns in shift, limit 0.6). Three checks failed: `slack` only on its rule that a pending
-row with nothing under it must go (the flow_4 row stood in the run's commit and is removed now);
-`record`, since the figures had moved (`runs/signoff.csv` now holds flow_5's); and `rtl`, which
-reported 549 registers as differing from the RTL through 66 registers that synthesis merged,
-although the synthesised netlist is identical to flow_4's, which passed it, and `equiv` proves the
-final netlist equal to that netlist. runs/flow_5.rst gives each miss with its cause.
+The design is **not signed off**, and release 1.0 is not made. Run flow_7, one `make signoff`
+from a fresh clone of commit 0489b6b with an empty `HOME` (8 threads), built the filled GDS with
+seal ring and the hand-off views and ended in **SIGNOFF FAIL** on one check, `rtl`; 29 checks pass,
+among them timing in every mode and corner, clocks, electrical, DRC, LVS, routing, antennas, IR
+drop, power, the bench on the RTL and both netlists with BIST and planted faults, the proof that
+the final netlist equals the synthesised one, coverage and mutants. Every target of the
+specification in the table below is met in that run, clock skew included, and every own check
+passes (utilization, clock targets, scan shift, four-state, power figures, gated flops).
+
+The `rtl` check is open as a fault of the sign-off command (`tool:` row in `signoff/pending`):
+inside the full run it reported 550 of 6,078 registers as differing from the RTL, through 66
+registers that synthesis merges, after reading both designs a second time in an optimised form,
+while the same check run alone on the same netlist, RTL and configuration proves every register
+(flow_7 in 132 s, flow_6 in 134 s, flow_5 in 82 s). `make rtl-alone`, which `make signoff` now runs after
+the full run, stands in for it. The full run's `equiv` check proves the final netlist equal to the
+synthesised one. A release needs one `make signoff` at a commit that carries that row, which has
+not been run; runs/flow_7.rst gives the run, its misses and what did not run.
 
 **RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message. Since then commit
@@ -43,28 +44,30 @@ read pipeline, the drift settings and the skip flags (the static-scene power tar
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.536 ns in func and bist, extracted; typical +2.956, fast +4.207 | flow_5 |
-| Hold | met at slow and fast | func and bist +0.028 ns (fast); shift hold +0.042 ns (fast) and removal from `rst_n` +0.121 ns (fast), +0.598 ns (slow) | flow_5 |
-| Insertion delay | at most 3.5 ns from the pad | core_clk 3.355 ns, pix_clk 1.331 ns, ring_clk 1.852 ns, extracted | flow_5 |
-| Skew | at most 0.6 ns | core_clk 0.624 ns func and bist, 0.704 ns with the SRAM clock pins, 0.886 ns in shift: missed; pix_clk 0.237, ring_clk 0.245 | flow_5 |
-| Clock-pin slew | at most 150 ps at typical | 195.5 ps on 2 of 6,076 pins: missed | flow_5 |
-| Band cycles, first to last word | at most 1,408 | 1,310 | flow_5 (bench) |
-| Band latency, last pixel to first word | at most 16 core cycles | 12 | flow_5 (bench) |
-| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 | flow_5 (synthesis) |
-| Core utilization | 53% | 52.3% (cells and macros over the core) | flow_5 |
-| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | flow_5 |
-| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | flow_5 |
-| Idle power / full load | at most 15% | 2.69 mW, 13.4% | flow_5 |
-| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | flow_5 |
-| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_5 |
-| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.78 mW (sign-off power check) | flow_5 |
-| Static IR drop at 1.25 x full load | at most 2% | 0.26% (sign-off's ir check); 0.80% VDD, 0.62% VSS at the BIST activity | flow_5 |
-| Electrical | no pin over a limit | one in shift mode: ``fanout14877`` (scan enable tree) at 312.6 fF (limit 300): missed | flow_5 |
-| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_5 |
-| DRC, LVS | clean | clean | flow_5 |
+| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | flow_7 |
+| Hold | met at slow and fast | func and bist +0.029 ns (fast), +0.197 ns (slow); shift hold and removal +0.062 ns (fast), +0.145 ns (slow) | flow_7 |
+| Insertion delay | at most 3.5 ns from the pad | core_clk 3.140 ns to the registers, 3.244 ns to the latest SRAM clock pin; pix_clk 1.332 ns, ring_clk 1.818 ns, extracted | flow_7 |
+| Skew | at most 0.6 ns | core_clk 0.449 ns in func, bist and shift, 0.594 ns with the SRAM clock pins; pix_clk 0.235, ring_clk 0.234 | flow_7 |
+| Clock-pin slew | at most 150 ps at typical | 83.9 ps worst, no pin over | flow_7 |
+| Band cycles, first to last word | at most 1,408 | 1,310 | flow_7 (bench) |
+| Band latency, last pixel to first word | at most 16 core cycles | 12 | flow_7 (bench) |
+| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 | flow_7 (synthesis) |
+| Core utilization | 53% | 52.3% (cells and macros over the core) | flow_7 |
+| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | flow_7 |
+| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | flow_7 |
+| Idle power / full load | at most 15% | 2.69 mW, 13.4% | flow_7 |
+| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | flow_7 |
+| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_7 |
+| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.72 mW (sign-off power check) | flow_7 |
+| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | flow_7 |
+| Electrical | no pin over a limit | none over a limit in any mode or corner | flow_7 |
+| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_7 |
+| DRC, LVS | clean | clean | flow_7 |
+| Final netlist against the RTL | proved | fails inside the full sign-off run; the same check alone proves every register (`tool:` row) | flow_7 |
 
 The power figures are at the typical corner on the final database with its extracted SPEF; the
-windows and the split by unit and clock subtree are in runs/flow_5.rst and runs/power_split_5.rst.
+windows are in runs/flow_7.rst, and the latest split by unit and clock subtree, of flow_5, in
+runs/power_split_5.rst.
 Sign-off's own figures are in `build/signoff/fsc_chip/` after a run.
 
 ## Hand-off views
@@ -106,7 +109,8 @@ off.
 - `make place report` builds the flow to a placed database in `build/flow/` and reports timing in
   every mode.
 - `make signoff` rebuilds every stage to the GDS and the hand-off views, then runs the sign-off
-  command and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
+  command, its rtl check once more on its own (`make rtl-alone`, which stands in for the full
+  run's rtl check, see Status) and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
   power figures, gated flops). The memory BIST of all ten macros on the final netlist is the
   sign-off command's gate-level simulation of the bench's bist run.
 - After `make signoff`: `make power-split` splits the power by unit and clock subtree,
