@@ -57,7 +57,7 @@ layout run in runs/ that covers it.
        (runs/flow_4.rst): one read path, ``u_band1`` to its read register placed far from the
        pin, missed setup by 0.313 ns; run flow_5 (runs/flow_5.rst), with every read register
        placed at its pin: func and bist setup +0.536 ns at the slow corner, extracted; closing
-       run flow_7 (runs/flow_7.rst): +0.488 ns
+       run flow_7 (runs/flow_7.rst) and release run flow_8 (runs/flow_8.rst): +0.488 ns
    * - DR-6 Layout cells left out of the budget
      - Hold cells on about 157 inputs per macro, ties for flops without a reset and clock buffers
        at a fanout of 8 add 5,000 to 8,000 cells and 0.2 mm2, raising utilization to 55%.
@@ -70,7 +70,7 @@ layout run in runs/ that covers it.
        run flow_5 (runs/flow_5.rst): 43,544 placed cells, utilization 52.3%, func and bist hold
        +0.028 ns at the fast corner, SRAM clock lead 0.09 to 0.25 ns on eight macros against the
        planned 0.2, with ``u_ref1`` at -0.10 and ``u_band1`` at -0.40 ns; closing run flow_7
-       (runs/flow_7.rst): 43,637 placed cells, func and bist hold +0.029 ns at the fast corner,
+       (runs/flow_7.rst) and release run flow_8 (runs/flow_8.rst): 43,637 placed cells, func and bist hold +0.029 ns at the fast corner,
        SRAM clock lead 0.07 to 0.23 ns on eight macros, ``u_ref1`` at -0.12 and ``u_band1`` at
        -0.37 ns
    * - DR-7 Pixel clock only during frames

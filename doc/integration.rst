@@ -7,11 +7,13 @@ and BIST pins on the south side. These notes are for the board and test engineer
 needs from the board, what it gives at its pins, and how it is tested. The ports, the stream and
 the registers are specified in *Alturas-FSC interface*, and the design in *Alturas-FSC design*.
 
-Figures come from run flow_3 (commit 60dd552) unless another run is named. Run flow_7 (commit
-0489b6b) is the latest full run of ``make signoff``; its clock and board and tester timing are
-given below where flow_7 is named, the power split and earlier figures where flow_5 is named (run flow_5,
-commit a000217), and the rest of its figures are in runs/flow_7.rst. The chip is not signed off.
-What is still open is listed under open items at the end and, for flow_7, in runs/flow_7.rst.
+Figures come from run flow_3 (commit 60dd552) unless another run is named. Run flow_8 (commit
+089546a, release 1.0) is the release run of ``make signoff``; it rebuilt flow_7's design (commit
+0489b6b) byte for byte up to the routed database and gave the same figures. Its clock, board and
+tester timing, power and IR drop are given below where flow_8 is named, earlier figures where
+flow_7 or flow_5 is named (run flow_5, commit a000217), and the rest of its figures are in
+runs/flow_8.rst. The chip is not signed off. What is still open is listed under open items at the
+end and in runs/flow_8.rst.
 
 Pads and supplies
 -----------------
@@ -91,7 +93,7 @@ The three input clocks need no phase or frequency relation. ``core_clk`` must ru
 are expected, because it also clocks the memories. ``pix_clk`` may stop after the last pixel of a
 frame, since that pixel is already in the chip. In test mode every domain runs on ``core_clk``.
 
-In flow_7 the extracted insertion delay of ``core_clk`` from its pad is 3.140 ns to the registers
+In flow_8 the extracted insertion delay of ``core_clk`` from its pad is 3.140 ns to the registers
 and 3.244 ns to the latest SRAM clock pin at the slow corner (limit 3.5 ns), with a register skew
 of 0.449 ns in every mode and 0.594 ns with the SRAM clock pins (limit 0.6 ns). ``pix_clk`` has
 1.332 ns and ``ring_clk`` 1.818 ns of insertion delay.
@@ -146,7 +148,7 @@ Board timing
 Every budget counts from the clock edge at the chip's pins. Outputs are timed into 10 pF each,
 inputs from a driver of the strength of ``sg13g2_buf_4``.
 
-.. list-table:: Functional mode, extracted, flow_7 (scripts/interface_timing)
+.. list-table:: Functional mode, extracted, flow_8 (scripts/interface_timing)
    :header-rows: 1
 
    * - Interface
@@ -218,10 +220,10 @@ than ``scan_out`` follows the loaded state until the ``rst_n`` pulse that leaves
    * - ``scan_out``, and every other output
      - output delay 12 ns max, 0 ns min, 10 pF
 
-Shift and capture paths meet setup with over 16 ns to spare, and in flow_7 every input meets hold
+Shift and capture paths meet setup with over 16 ns to spare, and in flow_8 every input meets hold
 with the tester's 0 ns minimum:
 
-.. list-table:: Worst hold or removal slack of the inputs in test mode, flow_7 (scripts/interface_timing)
+.. list-table:: Worst hold or removal slack of the inputs in test mode, flow_8 (scripts/interface_timing)
    :header-rows: 1
 
    * - Input
@@ -279,7 +281,7 @@ flow_5 they held:
      - ``u_core.u_ref_port.port_wdata[59]``
 
 A pattern shifted through each chain of the final netlist came back after exactly the chain's
-length in cycles, on the final netlist of flow_7. The excerpt of that simulation is kept in
+length in cycles, on the final netlist of flow_8. The excerpt of that simulation is kept in
 ``runs/scan_shift_final.txt``.
 
 Memory BIST
@@ -297,7 +299,7 @@ BIST runs in functional mode (``test_mode`` 0) on all ten macros at once:
    ``u_band1``.
 4. Reload the tables and set ``ENABLE``. The next frame is a key frame.
 
-On the final netlist of flow_7 the bench's BIST run passed from four initial states, with
+On the final netlist of flow_8 the bench's BIST run passed from four initial states, with
 ``bist_done`` rising 20,512 cycles after the frame's last word and ``BIST_STATUS`` at 0x1. With
 one stuck cell planted in each of ``u_tab0``, ``u_tab2``, ``u_ref0``, ``u_ref2`` and ``u_band0``,
 ``BIST_STATUS`` read 0x697, which flags exactly those five macros. The excerpt is kept in
@@ -310,7 +312,7 @@ Power is taken from the bench's sustained workload (a changing scene at the full
 tile coded), its idle run (clocks running, no frame) and its static-scene run, on the final
 database with extracted parasitics at the typical corner.
 
-.. list-table:: Power, flow_7
+.. list-table:: Power, flow_8
    :header-rows: 1
 
    * - Figure
@@ -335,7 +337,7 @@ database with extracted parasitics at the typical corner.
      - 65.72 mW
      - reported
 
-.. list-table:: Static IR drop, flow_7, typical corner
+.. list-table:: Static IR drop, flow_8, typical corner
    :header-rows: 1
 
    * - Rail
@@ -357,21 +359,27 @@ current.
 Open items
 ----------
 
-The chip is not signed off. In flow_7 every target that the board or tester sees is met, and the
-one open item is the sign-off command's comparison of the final netlist with the RTL, which stands
-in the sign-off pending list as a fault of the command.
+The chip is not signed off. In flow_8, the release run, every target that the board or tester
+sees is met. One sign-off item is open, the sign-off command's comparison of the final netlist
+with the RTL, which stands in the sign-off pending list as a fault of the command, and one check
+was not run on the release GDS.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - flow_7
+     - flow_8
      - Effect on the board or tester
    * - Final netlist against the RTL (sign-off's rtl check)
-     - fails inside the full sign-off run (550 of 6,078 registers reported, through registers that
+     - open inside the full sign-off run (550 of 6,078 registers reported, through registers that
        synthesis merges); the same check run alone on the same netlist proves every register
      - none: the netlist's function is that of the RTL by the separate run, and the full run proves
        the final netlist equal to the synthesised one
+   * - The kit's DRC deck with its extra rules
+     - not run to its end on the release GDS (the run ran out of memory beside the sign-off run);
+       the kit's deck as at its release passed; flow_5's GDS, from the same fill and seal-ring
+       scripts, passed the deck with its extra rules
+     - none known; the deck has to be run on this GDS before tape-out
 
 Hand-off views
 --------------

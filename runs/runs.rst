@@ -137,3 +137,19 @@ reached global or detailed routing.
      - 0
      - 0 router violations; kit DRC clean
      - 743,699
+   * - power_split_7
+     - power split by unit and clock subtree on flow_7's final database, against flow_5
+     -
+     -
+     -
+     -
+     -
+     -
+   * - flow_8
+     - ``make signoff`` from a fresh clone of 089546a (release 1.0): filled GDS with seal ring, views, full sign-off, rtl check alone, own checks; flow_7's design byte for byte to the routed database
+     - +0.488 (func and bist, extracted)
+     - 0
+     - +0.029 (func, fast); shift +0.062 (fast)
+     - 0
+     - 0 router violations; kit DRC clean; extra rules not run to the end
+     - 743,699

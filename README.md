@@ -11,30 +11,35 @@ The chip has 72 pads around one flat core of 32,100 logic cells and ten SRAM mac
 
 <img src="runs/layout_final.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of run flow_7 (commit 0489b6b): the north row of four correction
-table macros, the south row of the fourth table bank and the three reference banks, and the two
-band SRAMs in the middle columns above ``u_ref0`` and ``u_ref1``, with cell density and wires drawn
-over them.
+The picture shows the routed chip of release run flow_8 (commit 089546a): the north row of four
+correction table macros, the south row of the fourth table bank and the three reference banks, and
+the two band SRAMs in the middle columns above ``u_ref0`` and ``u_ref1``, with cell density and wires
+drawn over them.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. Run flow_7, one `make signoff`
-from a fresh clone of commit 0489b6b with an empty `HOME` (8 threads), built the filled GDS with
-seal ring and the hand-off views and ended in **SIGNOFF FAIL** on one check, `rtl`; 29 checks pass,
-among them timing in every mode and corner, clocks, electrical, DRC, LVS, routing, antennas, IR
-drop, power, the bench on the RTL and both netlists with BIST and planted faults, the proof that
-the final netlist equals the synthesised one, coverage and mutants. Every target of the
-specification in the table below is met in that run, clock skew included, and every own check
-passes (utilization, clock targets, scan shift, four-state, power figures, gated flops).
+**Release 1.0 is commit 089546a** (tag `v1.0`), and it is **not signed off**: its release run,
+flow_8, one `make signoff` from a fresh clone of that commit with an empty `HOME` (8 threads),
+built the filled GDS with seal ring and the hand-off views and ended in **SIGNOFF OPEN**: 29 checks
+pass, and the one open check, `rtl`, is on the pending list as a fault of the sign-off command.
+The passing checks include timing in every mode and corner, clocks, electrical, DRC (the kit's
+deck as at its release), LVS, routing, antennas, IR drop, power, the bench on the RTL and both
+netlists with BIST and planted faults, the proof that the final netlist equals the synthesised
+one, coverage and mutants. Every target of the specification in the table below is met in that
+run, and every own check passes (utilization, clock targets, scan shift, four-state, power
+figures, gated flops). Only SIGNOFF PASS is signed off, so the chip stays unsigned until the
+`rtl` row closes.
 
 The `rtl` check is open as a fault of the sign-off command (`tool:` row in `signoff/pending`):
 inside the full run it reported 550 of 6,078 registers as differing from the RTL, through 66
 registers that synthesis merges, after reading both designs a second time in an optimised form,
 while the same check run alone on the same netlist, RTL and configuration proves every register
-(flow_7 in 132 s, flow_6 in 134 s, flow_5 in 82 s). `make rtl-alone`, which `make signoff` now runs after
-the full run, stands in for it. The full run's `equiv` check proves the final netlist equal to the
-synthesised one. A release needs one `make signoff` at a commit that carries that row, which has
-not been run; runs/flow_7.rst gives the run, its misses and what did not run.
+(flow_8 in 150 s; flow_7 in 132 s, flow_6 in 134 s, flow_5 in 82 s). `make rtl-alone`, which
+`make signoff` runs after the full run, stands in for it and passed in flow_8. The full run's
+`equiv` check proves the final netlist equal to the synthesised one. Also open: the kit's DRC deck
+with its extra rules was not run to its end on the release GDS (runs/flow_8.rst); flow_5's GDS,
+made by the same fill and seal-ring scripts, passed it. runs/flow_8.rst gives the run, its
+figures and what did not run.
 
 **RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message. Since then commit
@@ -44,30 +49,30 @@ read pipeline, the drift settings and the skip flags (the static-scene power tar
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | flow_7 |
-| Hold | met at slow and fast | func and bist +0.029 ns (fast), +0.197 ns (slow); shift hold and removal +0.062 ns (fast), +0.145 ns (slow) | flow_7 |
-| Insertion delay | at most 3.5 ns from the pad | core_clk 3.140 ns to the registers, 3.244 ns to the latest SRAM clock pin; pix_clk 1.332 ns, ring_clk 1.818 ns, extracted | flow_7 |
-| Skew | at most 0.6 ns | core_clk 0.449 ns in func, bist and shift, 0.594 ns with the SRAM clock pins; pix_clk 0.235, ring_clk 0.234 | flow_7 |
-| Clock-pin slew | at most 150 ps at typical | 83.9 ps worst, no pin over | flow_7 |
-| Band cycles, first to last word | at most 1,408 | 1,310 | flow_7 (bench) |
-| Band latency, last pixel to first word | at most 16 core cycles | 12 | flow_7 (bench) |
-| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 | flow_7 (synthesis) |
-| Core utilization | 53% | 52.3% (cells and macros over the core) | flow_7 |
-| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | flow_7 |
-| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | flow_7 |
-| Idle power / full load | at most 15% | 2.69 mW, 13.4% | flow_7 |
-| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | flow_7 |
-| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_7 |
-| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.72 mW (sign-off power check) | flow_7 |
-| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | flow_7 |
-| Electrical | no pin over a limit | none over a limit in any mode or corner | flow_7 |
-| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_7 |
-| DRC, LVS | clean | clean | flow_7 |
-| Final netlist against the RTL | proved | fails inside the full sign-off run; the same check alone proves every register (`tool:` row) | flow_7 |
+| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | flow_8 |
+| Hold | met at slow and fast | func and bist +0.029 ns (fast), +0.197 ns (slow); shift hold and removal +0.062 ns (fast), +0.145 ns (slow) | flow_8 |
+| Insertion delay | at most 3.5 ns from the pad | core_clk 3.140 ns to the registers, 3.244 ns to the latest SRAM clock pin; pix_clk 1.332 ns, ring_clk 1.818 ns, extracted | flow_8 |
+| Skew | at most 0.6 ns | core_clk 0.449 ns in func, bist and shift, 0.594 ns with the SRAM clock pins; pix_clk 0.235, ring_clk 0.234 | flow_8 |
+| Clock-pin slew | at most 150 ps at typical | 83.9 ps worst, no pin over | flow_8 |
+| Band cycles, first to last word | at most 1,408 | 1,310 | flow_8 (bench) |
+| Band latency, last pixel to first word | at most 16 core cycles | 12 | flow_8 (bench) |
+| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 | flow_8 (synthesis) |
+| Core utilization | 53% | 52.3% (cells and macros over the core) | flow_8 |
+| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | flow_8 |
+| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | flow_8 |
+| Idle power / full load | at most 15% | 2.69 mW, 13.4% | flow_8 |
+| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | flow_8 |
+| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_8 |
+| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.72 mW (sign-off power check) | flow_8 |
+| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | flow_8 |
+| Electrical | no pin over a limit | none over a limit in any mode or corner | flow_8 |
+| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_8 |
+| DRC, LVS | clean | clean (the kit's DRC deck as at its release); the deck with its extra rules was not run to its end on this GDS | flow_8 |
+| Final netlist against the RTL | proved | open inside the full sign-off run; the same check alone proves every register (`tool:` row) | flow_8 |
 
 The power figures are at the typical corner on the final database with its extracted SPEF; the
-windows are in runs/flow_7.rst, and the latest split by unit and clock subtree, of flow_5, in
-runs/power_split_5.rst.
+windows are in runs/flow_7.rst (flow_8 repeats flow_7's design and figures), and the latest split by
+unit and clock subtree, of flow_7, in runs/power_split_7.rst.
 Sign-off's own figures are in `build/signoff/fsc_chip/` after a run.
 
 ## Hand-off views
