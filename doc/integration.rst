@@ -361,8 +361,8 @@ Open items
 
 The chip is not signed off. In flow_8, the release run, every target that the board or tester
 sees is met. One sign-off item is open, the sign-off command's comparison of the final netlist
-with the RTL, which stands in the sign-off pending list as a fault of the command, and one check
-was not run on the release GDS.
+with the RTL, which stands in the sign-off pending list as a fault of the command. The kit's DRC
+deck with its extra rules passed on the release GDS in a run of its own (runs/drc_extra_8.txt).
 
 .. list-table::
    :header-rows: 1
@@ -375,11 +375,6 @@ was not run on the release GDS.
        synthesis merges); the same check run alone on the same netlist proves every register
      - none: the netlist's function is that of the RTL by the separate run, and the full run proves
        the final netlist equal to the synthesised one
-   * - The kit's DRC deck with its extra rules
-     - not run to its end on the release GDS (the run ran out of memory beside the sign-off run);
-       the kit's deck as at its release passed; flow_5's GDS, from the same fill and seal-ring
-       scripts, passed the deck with its extra rules
-     - none known; the deck has to be run on this GDS before tape-out
 
 Hand-off views
 --------------

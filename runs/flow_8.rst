@@ -78,6 +78,9 @@ Figures
    * - DRC (kit deck as at release), LVS, antennas, density
      - clean, clean, clean, clean
      - clean, clean, clean, clean
+   * - DRC with the kit's extra rules (run of its own, runs/drc_extra_8.txt)
+     - clean
+     - not run (flow_5's GDS passed it)
    * - Wire length
      - 3,167,079 um
      - 3,167,079 um
@@ -127,16 +130,26 @@ The edits of each round are those listed for flow_7 in runs/flow_7.rst.
 Kit DRC with its extra rules
 ----------------------------
 
-Not run to its end on this GDS. The kit's deck with its extra rules
+The first attempt did not run to its end. The kit's deck with its extra rules
 (``signoff run signoff/fsc_chip_extra.toml --only drc -j 6`` with its own output folder) was
 started at 13:02 beside this run's sign-off. At 13:53 the machine ran out of memory (the sign-off
 run held about 20 GB while its DRC, LVS and gate-level runs went on beside the extra-rules jobs),
 and the kernel ended the extra-rules run, whose score had been raised so that it, not the release
 run, would be the one ended. Its remaining jobs were then stopped by hand, and it gave no verdict.
-It was not started again, since its run of about two hours (flow_5's took 6,840 s at 4 jobs)
-would not have ended within this session. The last result of the deck with its extra rules is
-flow_5's GDS, made by the same fill and seal-ring scripts, which passed it; the kit's deck as at
-release passed on this GDS (sign-off's drc check, 3 of 3 items).
+
+The second attempt ran in the next session on the same GDS (md5 3195ca83...), from the release's
+own checkout (commit 089546a) with the same command, ``-j 6`` and its own output folder, from 15:30
+to 19:07, with the machine otherwise free but for the short runs listed in runs/drc_extra_8.txt
+and, from 18:16, a second full sign-off run on this database (below). It **passed 3 of 3 items in
+13,020 s**: no marker outside the kit's black boxes in any deck set (front, wells, back, density
+and the extra sets 0 to 5); the 957 Pad.fR markers where a bond pad meets its I/O cell, inside
+the black boxes, are not counted, as in flow_4 and flow_5. The extra set 0 (wells, implants,
+contacts, pads, seal ring) took 11,874 s and the latch-up set 4 took 9,568 s; the others took
+under 20 minutes each. The fill rules of the extra sets (M1Fil to M5Fil, TM1Fil, TM2Fil) found
+nothing: M1Fil.d to M5Fil.d measure fill against the TRANS marker (26/0), of which this GDS has no
+shape, and flow/fill.py keeps the fill 1 um from it (4.9 um on the top metals) all the same, so no
+change to the fill script was needed. The excerpt with the time of each deck set is
+runs/drc_extra_8.txt.
 
 Misses and open items
 ---------------------
@@ -148,7 +161,6 @@ Misses and open items
   same check alone on the same final netlist, RTL and configuration (``-j 8``, its own output
   folder), passed 6 of 6 items in 150 s. Sign-off version 1.6d was used; the row was tried again
   with it and stays.
-- **Kit DRC with its extra rules**: not run on this GDS (above).
 - SRAM clock lead: ``u_band1`` (-0.366 ns) and ``u_ref1`` (-0.116 ns) lead the registers' mean by
   less than the planned 0.2 ns; hold at their inputs is met (func and bist hold +0.029 ns at the
   fast corner over the whole chip), so it is a weakness of the plan's margin, not a miss.
@@ -159,11 +171,15 @@ What ran and what did not
 Everything that ``make signoff`` runs ran to its end: the flow from 08:53 (route 09:29 to 10:04,
 ECO to 12:49, GDS at 13:01), the views, the sign-off command from 13:03 to 14:43 (its drc check
 5,926 s, its rtl check 3,806 s), ``make rtl-alone`` and the own checks. The kit's DRC deck with its
-extra rules did not run to its end (above). ``make power-split`` was not run on this database;
-runs/power_split_7.rst is the split of flow_7's, whose design this is. The worst path of every
-mode and corner is in runs/paths_8.txt (scripts/worst_paths), the interface slacks in
+extra rules ran to its end in a run of its own afterwards and passed (above). ``make power-split``
+was not run on this database; runs/power_split_7.rst is the split of flow_7's, whose design this
+is. The worst path of every mode and corner is in runs/paths_8.txt (scripts/worst_paths), the interface slacks in
 runs/interface_timing_8.txt (scripts/interface_timing) and the clock report in
 runs/clock_report_8.txt; each equals flow_7's but for its header. The layout picture
 (runs/layout_final.png, scripts/layout_picture on this run's ``6_final.odb``) is byte for byte
 flow_7's. Excerpts of the scan and BIST runs on the final netlist: runs/scan_shift_final.txt and
-runs/bist_final.txt, written by ``make run-excerpts`` from this run.
+runs/bist_final.txt, written by ``make run-excerpts`` from this run. The first scan excerpt took its
+setup and verdict lines from an older shift record of the working checkout (1,498 and 1,499 flops),
+beside this run's chain delays of 1,515; scripts/run_excerpts now refuses a record whose chain
+delays differ from the run's log, and the excerpt and runs/scan_shift_sim.txt were written again
+from this run's own record (4 chains of 1,515 flops, 3,230 cycles).

@@ -151,5 +151,5 @@ reached global or detailed routing.
      - 0
      - +0.029 (func, fast); shift +0.062 (fast)
      - 0
-     - 0 router violations; kit DRC clean; extra rules not run to the end
+     - 0 router violations; kit DRC clean, also with its extra rules (run of its own)
      - 743,699

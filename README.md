@@ -36,10 +36,9 @@ registers that synthesis merges, after reading both designs a second time in an 
 while the same check run alone on the same netlist, RTL and configuration proves every register
 (flow_8 in 150 s; flow_7 in 132 s, flow_6 in 134 s, flow_5 in 82 s). `make rtl-alone`, which
 `make signoff` runs after the full run, stands in for it and passed in flow_8. The full run's
-`equiv` check proves the final netlist equal to the synthesised one. Also open: the kit's DRC deck
-with its extra rules was not run to its end on the release GDS (runs/flow_8.rst); flow_5's GDS,
-made by the same fill and seal-ring scripts, passed it. runs/flow_8.rst gives the run, its
-figures and what did not run.
+`equiv` check proves the final netlist equal to the synthesised one. The kit's DRC deck with its
+extra rules, which sign-off leaves out above 10,000 cells, passed on the release GDS in a run of
+its own (runs/drc_extra_8.txt). runs/flow_8.rst gives the run, its figures and what did not run.
 
 **RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message. Since then commit
@@ -67,7 +66,7 @@ read pipeline, the drift settings and the skip flags (the static-scene power tar
 | Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | flow_8 |
 | Electrical | no pin over a limit | none over a limit in any mode or corner | flow_8 |
 | Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_8 |
-| DRC, LVS | clean | clean (the kit's DRC deck as at its release); the deck with its extra rules was not run to its end on this GDS | flow_8 |
+| DRC, LVS | clean | clean (the kit's DRC deck as at its release); clean with its extra rules too, in a run of its own on this GDS (runs/drc_extra_8.txt) | flow_8 |
 | Final netlist against the RTL | proved | open inside the full sign-off run; the same check alone proves every register (`tool:` row) | flow_8 |
 
 The power figures are at the typical corner on the final database with its extracted SPEF; the
