@@ -151,6 +151,43 @@ shape, and flow/fill.py keeps the fill 1 um from it (4.9 um on the top metals) a
 change to the fill script was needed. The excerpt with the time of each deck set is
 runs/drc_extra_8.txt.
 
+The rtl row tried again
+-----------------------
+
+In the same later session, with sign-off 1.6d, the rtl check was run again on this run's database
+(each run with its own output folder, from a checkout of 089546a or a later commit with the same
+RTL and configuration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks in the run
+     - rtl check
+     - ABC conflict limit of its first proof
+   * - the whole configuration, ``patience = 10`` in place of 3, ``-j 8``, beside the extra-rules
+       DRC (stopped after its rtl verdict, with 25 checks passed and drc, lvs and the closing
+       checks unfinished)
+     - open: 550 of 6,078 registers, as in the release run, after 3,236 s
+     - 100
+   * - rtl alone, ``-j 2``, beside the extra-rules DRC
+     - pass, 151 s
+     - 3,000
+   * - equiv and rtl; bench and rtl; coverage and rtl; mutants and rtl
+     - pass, 115 to 177 s
+     - 3,000
+   * - gatesim and rtl, ``-j 4``
+     - pass, 1,392 s
+     - 100, then 3,000
+   * - bench, coverage, gatesim and rtl, ``-j 4``
+     - pass, 1,226 s
+     - 100, then 3,000
+
+So a longer time-out does not mend the row. With gatesim in the run the check starts with a
+lower proof effort and takes about ten times as long, but still proves every register; only the
+whole run reads both designs again in an optimised form (49 minutes in, with ``patience = 10``) and
+reports the 550 registers. The cause inside the command was not sought further, and the
+configuration keeps ``patience = 3``. The row stays, with ``make rtl-alone`` standing in.
+
 Misses and open items
 ---------------------
 

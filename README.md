@@ -36,9 +36,12 @@ registers that synthesis merges, after reading both designs a second time in an 
 while the same check run alone on the same netlist, RTL and configuration proves every register
 (flow_8 in 150 s; flow_7 in 132 s, flow_6 in 134 s, flow_5 in 82 s). `make rtl-alone`, which
 `make signoff` runs after the full run, stands in for it and passed in flow_8. The full run's
-`equiv` check proves the final netlist equal to the synthesised one. The kit's DRC deck with its
-extra rules, which sign-off leaves out above 10,000 cells, passed on the release GDS in a run of
-its own (runs/drc_extra_8.txt). runs/flow_8.rst gives the run, its figures and what did not run.
+`equiv` check proves the final netlist equal to the synthesised one. Tried again on flow_8's
+database, a whole run with `patience = 10` reported the same 550 registers, and runs of the rtl
+check beside one to three other checks, gatesim among them, passed (runs/flow_8.rst). The kit's
+DRC deck with its extra rules, which sign-off leaves out above 10,000 cells, passed on the release
+GDS in a run of its own (runs/drc_extra_8.txt). runs/flow_8.rst gives the run, its figures and
+what did not run.
 
 **RTL freeze.** The RTL is frozen at commit 56ada4e. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message. Since then commit
