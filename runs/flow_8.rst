@@ -201,6 +201,9 @@ Misses and open items
 - SRAM clock lead: ``u_band1`` (-0.366 ns) and ``u_ref1`` (-0.116 ns) lead the registers' mean by
   less than the planned 0.2 ns; hold at their inputs is met (func and bist hold +0.029 ns at the
   fast corner over the whole chip), so it is a weakness of the plan's margin, not a miss.
+- Bench time: sign-off's bench check noted that the bench's runs took 56 s in all in this run
+  (43 and 47 s in the later runs of the rtl row), over the 40 s that design.json states and that
+  keeps gatesim and mutants quick. The check passes; it is a weakness of the bench, not a miss.
 
 What ran and what did not
 -------------------------

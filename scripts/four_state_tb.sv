@@ -7,7 +7,7 @@ module four_state_tb;
   localparam real RING_PERIOD = 100.0;
   localparam real RESET_NS = 400.0;
 
-  // The chip's ports and the chip (scripts/fsc_chip_ports.svh).
+  // PORTS AND CHIP
   localparam logic RST_N_START = 1'b1;
   localparam logic SCAN_EN_START = 1'b0;
   localparam logic TEST_MODE_START = 1'b0;

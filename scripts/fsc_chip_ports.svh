@@ -1,9 +1,4 @@
-// The chip's ports and the chip itself, shared by the benches that run on a
-// layout netlist (scripts/scan_shift_tb.sv, scripts/four_state_tb.sv). The
-// including module declares RST_N_START, SCAN_EN_START and TEST_MODE_START,
-// the levels that these three inputs hold from time 0.
-
-// PORTS
+// The including bench sets RST_N_START, SCAN_EN_START and TEST_MODE_START.
 logic        core_clk = 1'b0;
 logic        pix_clk = 1'b0;
 logic        ring_clk = 1'b0;

@@ -6,7 +6,7 @@ module scan_shift_tb;
   localparam int CHAINS = 4;
   localparam int MARGIN = 200;
 
-  // The chip's ports and the chip (scripts/fsc_chip_ports.svh).
+  // PORTS AND CHIP
   localparam logic RST_N_START = 1'b0;
   localparam logic SCAN_EN_START = 1'b1;
   localparam logic TEST_MODE_START = 1'b1;
