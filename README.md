@@ -116,10 +116,13 @@ off.
 - `make place report` builds the flow to a placed database in `build/flow/` and reports timing in
   every mode.
 - `make signoff` rebuilds every stage to the GDS and the hand-off views, then runs the sign-off
-  command, its rtl check once more on its own (`make rtl-alone`, which stands in for the full
-  run's rtl check, see Status) and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
-  power figures, gated flops). The memory BIST of all ten macros on the final netlist is the
-  sign-off command's gate-level simulation of the bench's bist run.
+  command and the own checks (`make own-checks`: utilization, clock targets, scan shift,
+  four-state, power figures, gated flops). The memory BIST of all ten macros on the final netlist
+  is the sign-off command's gate-level simulation of the bench's bist run. The sign-off of record
+  runs from a clean checkout with the machine to itself: no other run, DRC, trial or build beside
+  it from its start to its end, since the command's rtl check has failed inside full runs that
+  shared the machine (see Status). `make rtl-alone` runs that check on its own while working; it
+  is not part of `make signoff`.
 - After `make signoff`: `make power-split` splits the power by unit and clock subtree,
   `make interface-timing` gives the board and tester slacks of doc/integration.rst, and
   `scripts/worst_paths` and `make run-excerpts` write the excerpts kept in `runs/`.
