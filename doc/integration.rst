@@ -361,8 +361,10 @@ Open items
 
 The chip is not signed off. In flow_8, the release run, every target that the board or tester
 sees is met. One sign-off item is open, the sign-off command's comparison of the final netlist
-with the RTL, which stands in the sign-off pending list as a fault of the command. The kit's DRC
-deck with its extra rules passed on the release GDS in a run of its own (runs/drc_extra_8.txt).
+with the RTL, which stands in the sign-off pending list as a fault of the command. It failed in the
+same way in run flow_9, a full run of release 1.0's design with the machine to itself, and passed
+run alone on that database (runs/flow_9.rst). The kit's DRC deck with its extra rules passed on the
+release GDS in a run of its own (runs/drc_extra_8.txt).
 
 .. list-table::
    :header-rows: 1

@@ -153,3 +153,11 @@ reached global or detailed routing.
      - 0
      - 0 router violations; kit DRC clean, also with its extra rules (run of its own)
      - 743,699
+   * - flow_9
+     - ``make signoff`` from a fresh clone of 053d41b (release 1.0's design, rtl row and rtl check alone taken out) with the machine to itself: flow_8's figures; SIGNOFF FAIL with the rtl check its only failure, and that check passes run on its own
+     - +0.488 (func and bist, extracted)
+     - 0
+     - +0.029 (func, fast); shift +0.062 (fast)
+     - 0
+     - 0 router violations; kit DRC clean
+     - 743,699
