@@ -161,3 +161,11 @@ reached global or detailed routing.
      - 0
      - 0 router violations; kit DRC clean
      - 743,699
+   * - sram_clock_lead_9
+     - clock paths of ``u_band1`` and ``u_ref1`` on flow_9's final database (scripts/clock_path.tcl): causes of their late SRAM clock
+     -
+     -
+     -
+     -
+     -
+     -
