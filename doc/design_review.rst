@@ -180,3 +180,99 @@ layout run in runs/ that covers it.
      - minor
      - Its clock stops only once the queue is empty.
      - static
+
+Clock shutdown between frames
+-----------------------------
+
+The clock shutdown of section Clock shutdown between frames of the plan was reviewed the same way,
+on the requirements, the plan and the interface specification alone: one reading worked ordinary
+operation, errors, resets and mode changes through it, and one recomputed its budgets. S-1 to S-4
+are the hazards that the design itself answers, and S-5 to S-10 are what the review found in the
+first draft of the section, which now carries every fix. The bench runs named here belong to the
+second bench, ``sleep_tb`` (tb/sleep/sleep_tb.sv), which sign-off runs beside the release bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S-1 Wake race
+     - A frame starts in the cycle in which the gate closes, or while the wake crosses its
+       synchronizer, with its first pixel on the frame's first edge. A wake that waits for the
+       sleep register loses a cycle, and the eight-entry FIFO is full when the core first reads it.
+     - serious
+     - The gate's enable is the sleep register OR the synchronized wake sources, so the first gated
+       edge comes one cycle after the synchronizer. The first read is at cycle 7 (79.5 ns) with at
+       most seven entries written, and entry j is read 20.5 ns or more before it is written again.
+     - sleep_tb wake (frame starts swept over the closing cycle and the synchronizer cycles)
+   * - S-2 Reset during the wake handshake
+     - ``rst_n`` or a soft reset arrives while the tree is stopped or waking, and the reset needs clock
+       edges to release the synchronizers and to give every gate latch and SRAM its low enables.
+     - serious
+     - ``rst_n`` sets the sleep register asynchronously and clears the wake synchronizers, so the tree
+       runs through the reset. The soft reset is a wake source and leaves the sleep control alone.
+     - sleep_tb reset_asleep (each reset alone, asleep and in each wake cycle, at its minimum
+       length, from a random start, with an access right after)
+   * - S-3 Ring access while asleep
+     - A register read or table write arrives from the ring while the tree is stopped, and its
+       request waits in a synchronizer that has no clock.
+     - serious
+     - The ring's request is a wake source, and the acknowledge keeps the tree running until the
+       four-phase handshake has ended.
+     - sleep_tb ring_asleep; the locked bench's ring run
+   * - S-4 Refused frame stranded
+     - With ``ENABLE`` at 0 a frame is refused at the pixel side. If only the accepted frame's level
+       woke the tree, its marker would sit in the FIFO and ``DROPPED_COUNT`` would lag until some other
+       wake.
+     - serious
+     - The FIFO's write pointer against its read pointer is a wake source too, so every marker and
+       pixel wakes the tree.
+     - sleep_tb wake (refused frame while asleep, then ``DROPPED_COUNT``)
+   * - S-5 Insertion delay with the gate
+     - The gate adds about 0.2 ns to every sink. With flow_8's SRAM clock lag, ``u_band1``'s clock
+       pin would arrive about 3.48 ns after the pad against 3.5 ns, and the ECO's ceiling of 3.3 ns
+       sits below the planned latest register of 3.34 ns.
+     - serious
+     - The leaf drivers of ``u_band1`` and ``u_ref1`` are corrected in the tree script, the own
+       clock-targets check fails when an SRAM clock pin is more than 0.1 ns off its planned lead, and
+       the ECO's ceiling is stated as an aim for the balance, not a limit.
+     - the release run of the change, not yet made
+   * - S-6 BIST pending with a stopped pixel clock
+     - The host starts BIST while the readout has stopped ``pix_clk``. The pixel input never
+       acknowledges, BIST never starts and the tree never stops. Release 1.0 behaves the same, with
+       its tree always running.
+     - minor
+     - The interface specification requires four ``pix_clk`` edges with ``pix_frame_valid`` low after
+       ``BIST_START``.
+     - sleep_tb test_hold (``BIST_START`` with ``pix_clk`` stopped, then started)
+   * - S-7 ``ENABLE`` against a frame start
+     - ``ENABLE`` is cleared while ``pix_clk`` is stopped, and the next frame starts on its first edge.
+       The pixel side still sees the old setting and accepts it.
+     - minor
+     - The interface specification states that the new setting applies from the third ``pix_clk``
+       edge after the write and that the order is free before that.
+     - none needed, the outcome is free
+   * - S-8 Synchronizer count in the wake table
+     - The first draft counted a metastability cycle on top of phase and two stages, which puts the
+       first read at cycle 8 and fills all eight entries.
+     - minor
+     - One convention in both budgets: three cycles for phase, metastability and two stages. The
+       table's cycle 7 is a bound with 20.5 ns to spare.
+     - sleep_tb wake
+   * - S-9 Power of the new branches in the sustained runs
+     - The ``out_clk`` branch and the always-on branch switch in every run, about 0.15 mW, which the
+       first draft counted at 0.05 mW, and the full-load, static and still figures may not exceed
+       release 1.0's.
+     - minor
+     - The estimate is corrected, and the saving has to be found in the tree.
+     - the workload, static and still runs on the final netlist, not yet made
+   * - S-10 Idle estimate
+     - The first draft named only what keeps switching and left 0.33 mW of release 1.0's idle
+       figure unaccounted.
+     - minor
+     - The estimate now takes every part of the idle column, with an upper bound of 0.76 mW.
+     - the idle run on the final netlist, not yet made

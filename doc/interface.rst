@@ -45,7 +45,7 @@ in the table. Outputs change only after a rising edge of their clock.
      - out
      - east
      - (clock)
-     - ``core_clk`` forwarded
+     - ``core_clk`` forwarded, running at all times
    * - ``out_data[15:0]``
      - out
      - east
@@ -166,6 +166,24 @@ the SRAMs are never accessed (their wrappers hold both enables low), and once ``
 every output other than ``scan_out`` follows whatever state the chains loaded: the host ignores
 them until the ``rst_n`` pulse that leaves test mode, and reloads the tables afterwards as after
 any ``rst_n``.
+
+Clock shutdown
+~~~~~~~~~~~~~~
+
+Once the core has been idle for 32 ``core_clk`` cycles, the chip stops its internal ``core_clk``
+tree. Idle means no frame in progress and nothing of the last one left to code, send or write back,
+no pixel or marker in the pixel FIFO, no ring access to the core, no soft reset and no BIST. The
+tree starts again on a frame start at the pixel input, on any entry in the pixel FIFO (including
+the marker of a refused frame), on a ring access to a core register or table, and on
+``CONTROL.SOFT_RESET``. It never stops in reset or in test mode.
+
+Nothing changes at the pads. ``out_clk`` runs at all times, ``out_valid`` stays low and ``out_data``
+holds its last word while the tree is stopped, and ``bist_done``, ``bist_fail`` and the ring keep
+their state. No pixel is lost or held back when a frame wakes the tree, and the coded stream, the
+band latency and the band cycles are those of a chip whose tree never stops. A ring access to the
+core takes at most four ``core_clk`` cycles longer, which the eight ``ring_clk`` cycles after each
+ring frame cover. A soft reset set while the tree is stopped reaches the core up to four cycles
+later, and its end does not move.
 
 Pixel input
 -----------
@@ -360,7 +378,8 @@ Output timing
 ~~~~~~~~~~~~~
 
 ``out_data``, ``out_valid`` and ``out_band_start`` change after the rising edge of ``core_clk`` and
-are forwarded with ``out_clk``, which is ``core_clk`` itself. The host captures them on the next
+are forwarded with ``out_clk``, which is ``core_clk`` itself and keeps running while the core clock
+tree is stopped. The host captures them on the next
 rising edge of ``out_clk`` (output delay 4.6 ns max, 0 min, into 10 pF). When ``out_valid`` is low,
 ``out_data`` holds its last value. Words of one band may have gaps (``out_valid`` low) between them.
 The band streams of one frame come in band order, and each band stream is complete before the next
@@ -523,15 +542,22 @@ Requests that meet
   completed before the reset reached the core; a write is either done or not done, never partly.
 - Soft reset against an output word: the word is either sent whole or not at all.
 - ``TABLE_FILL`` against a frame: both proceed, the correction first. The fill takes longer.
+- A write of ``ENABLE`` or ``BIST_START`` against a frame start: the pixel input sees the write
+  through a two-stage synchronizer on ``pix_clk``. A frame whose first edge comes at least three
+  ``pix_clk`` edges after the ring edge that completes the write is accepted or refused by the new
+  setting. For a frame that starts sooner, which setting applies is free.
 
 Memory BIST
 -----------
 
-``BIST_START`` arms BIST. It runs March C- (up with write 0; up with read 0, write 1; up with read 1,
+``BIST_START`` arms BIST, which starts once the pixel input is between frames and refusing. The
+pixel input needs ``pix_clk`` edges for that, so a readout that stops ``pix_clk`` between frames must
+run it, with ``pix_frame_valid`` low, for at least four edges after the write before BIST can start.
+BIST runs March C- (up with write 0; up with read 0, write 1; up with read 1,
 write 0; down with read 0, write 1; down with read 1, write 0; read 0), with all-zero and all-one
 words, on all ten macros at once through their BIST ports, over addresses 0 to 2,047 (the 512-word
 macros take part for addresses 0 to 511 only). It takes about 20,500 ``core_clk`` cycles. ``bist_done``
-rises when it ends and stays high until the next BIST start or reset; ``bist_fail`` is high with
+rises when it ends and stays high until the next write of ``BIST_START`` or a reset; ``bist_fail`` is high with
 ``bist_done`` when any macro failed, and ``BIST_STATUS`` names the macros. BIST leaves the tables and
 the reference undefined: reload the tables, and the next frame is a key frame.
 

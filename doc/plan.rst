@@ -10,7 +10,8 @@ and the registers are specified in *Alturas-FSC interface* (doc/interface.rst).
 Units
 -----
 
-Every unit gets the ungated ``core_clk`` and its domain reset, and has its own root clock gate.
+Every unit gets ``core_clk`` from behind the master gate and its domain reset, and has its own root
+clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +61,11 @@ Every unit gets the ungated ``core_clk`` and its domain reset, and has its own r
      - ``u_mem_bist`` (``mem_bist``)
      - core_clk
      - March C- broadcast to all ten wrappers
+   * - Clock shutdown
+     - ``u_clock_sleep`` (``clock_sleep``)
+     - core_clk ahead of the master gate
+     - wake and sleep control and the master gate of the ``core_clk`` tree (section Clock shutdown
+       between frames)
    * - Clocks and resets
      - ``u_pix_clk_mux``, ``u_ring_clk_mux``, ``u_*_rst_sync``
      - all
@@ -712,6 +718,245 @@ Clock gating
 
 Full load is the workload run. All three runs are taken on the final netlist with extracted
 parasitics.
+
+Clock shutdown between frames
+-----------------------------
+
+A frame arrives as a burst of 19,200 pixels, 240 us at 80 MHz, at most 60 times a second, so the
+chip is idle for about 98.6% of the time and the idle power sets the camera's average power. In
+release 1.0 the root tree of ``core_clk`` (pad, trunk, sites and the branches to the root gates and
+ungated sinks, 249 cells) took 2.13 mW of the 2.69 mW idle figure, because no gate sits above it
+(runs/power_split_7.rst). We therefore stop the whole ``core_clk`` tree between frames with one
+master gate at the head of the trunk. Clock shutdown between frames is one of the measures that
+*UniBoard2 - Effectiveness of Green Measures: Correlator*, section 3.5 (Standby Modes), names.
+
+At 60 frames a second, with 0.24 ms of each 16.67 ms frame time at full load and the rest idle,
+the average standard-cell power is (0.24 x P_full + 16.43 x P_idle) / 16.67. Release 1.0 gives
+(0.24 x 20.10 + 16.43 x 2.69) / 16.67 = 2.94 mW. The idle target of this change is 0.90 mW, a third
+of release 1.0's, which gives (0.24 x 20.10 + 16.43 x 0.90) / 16.67 = 1.18 mW.
+
+Structure
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Placement and function
+   * - Master gate ``u_clock_sleep.u_cg_master`` (``clock_gate``)
+     - at the core edge under the ``core_clk`` pad, ahead of the first trunk buffer; drives every
+       root gate, ungated sink, test clock multiplexer and SRAM clock pin of ``core_clk``
+   * - Wake and sleep control ``u_clock_sleep`` (``clock_sleep``)
+     - about 20 flops beside the master gate on a short always-on branch of the pad net; computes
+       the gate's enable
+   * - ``out_clk`` branch
+     - from the pad net ahead of the master gate to the east pad, so ``out_clk`` never stops
+   * - Test enable
+     - ``test_mode`` on the master gate's test enable, so the tree runs in test mode, shift and
+       capture
+
+Only ``u_clock_sleep`` and the ``out_clk`` branch are ahead of the master gate. Every flop of the
+units is behind it, the pixel input's pointer synchronizer, the ring's request synchronizer and
+every root gate's enable register included. The gate's enable is the OR of the sleep state
+register ``awake`` and the synchronized wake sources, so a wake reaches the gate in the cycle after
+its synchronizer and needs no register stage of its own.
+
+Wake, keep and sleep
+~~~~~~~~~~~~~~~~~~~~
+
+Four sources wake the tree. Each is a level and crosses through a ``sync_2ff`` on the always-on
+branch:
+
+- the pixel side's ``frame_open``, set on the ``pix_clk`` edge that accepts a frame start and cleared
+  on the edge that captures its last pixel or aborts it, so a stopped ``pix_clk`` after the frame
+  leaves it low;
+- the FIFO's write pointer (Gray code) against its read pointer, so a refused frame's marker, an
+  abort marker and any pixel left in the FIFO wake the core; both pointers have four bits for the
+  eight entries, so a full FIFO never compares as empty;
+- the ring's ``request`` of its four-phase handshake with the core, raised for every access that
+  needs the core (core registers, tables and ``TABLE_FILL``) and held until the acknowledge;
+- ``CONTROL.SOFT_RESET``, so that a soft reset always finds the clock running.
+
+The tree keeps running while any wake source is high or any of these holds: the core domain is in
+reset, the FIFO read register holds an entry, the correction is not idle (a pixel in its pipeline,
+a table read, a ring table access), the band buffer reports ``dp_busy`` (a frame in progress, the
+tile costs, the coder, the packer or a reference queue), ``out_valid`` is high, the ring's
+``acknowledge`` is high, or BIST is pending or running. These cover a frame from its first pixel
+entering the FIFO to its last coded word at the east pads and the end of its reference writes.
+``KEY_REQUEST`` does not keep the tree running, because it waits for the next frame, which wakes
+the tree itself. A frame aborted within its first pixels can raise ``frame_open`` for less than a
+core cycle, but its pixel and abort marker are in the FIFO by then and wake the tree through the
+pointers.
+
+``awake`` rises at the first edge at which any of these conditions holds.
+
+When none of them has held for 32 consecutive cycles, ``awake`` falls and the gate closes at the
+next edge. The 32 cycles cover the hand-over from one busy flag to the next along the pipeline,
+which takes at most a few cycles and passes between synchronizers whose latency can differ by one
+cycle, and they keep short pauses from toggling the gate. The gate stops the clock low, so the
+unit gates below it are transparent and hold their enables, and the first edge after a wake is
+whole.
+
+Wake latency
+~~~~~~~~~~~~
+
+The worst case is a readout that raises ``pix_frame_valid`` and ``pix_line_valid`` with the frame's
+first pixel on the same ``pix_clk`` edge (t = 0), so no porch gives the tree a head start. Cycles
+are ``core_clk`` cycles of 11.36 ns. A synchronizer's output follows its input within three cycles
+(phase, metastability included, and two stages), as in the band latency budget, and the pixel
+input's own pointer synchronizer takes two, since its input has settled by the first gated edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - ns
+   * - ``frame_open`` and the write pointer through the wake synchronizers
+     - 3
+     - 34.1
+   * - First edge through the master gate
+     - 4
+     - 45.4
+   * - FIFO pointer synchronizer of the pixel input, two stages (its input is settled)
+     - 5
+     - 56.8
+   * - Root gate enable of the pixel input
+     - 6
+     - 68.2
+   * - First FIFO read
+     - 7
+     - 79.5
+
+By 79.5 ns the readout has written pixels at 0, 12.5, ... 75 ns, seven of the eight FIFO entries.
+From then on the core reads one entry a cycle (11.36 ns) against one write every 12.5 ns, so entry
+j is read at 79.5 + 11.36 j ns, before pixel j + 8 overwrites it at 100 + 12.5 j ns. No pixel is
+lost and none is held back, and the FIFO is never more than seven entries full. Without the
+metastability cycle the first read comes at cycle 6 and six entries are full. Once the tree runs,
+the pipeline timing is that of release 1.0, so the coded stream, the band latency (at most 16
+cycles) and the band cycles (at most 1,408) within a frame do not change.
+
+A ring access to the core waits at most four more cycles (45 ns) for the wake, against the eight
+``ring_clk`` cycles (800 ns) that the host leaves after each frame.
+
+BIST starts only once the pixel input has acknowledged between frames, which takes ``pix_clk``
+edges, as in release 1.0. The tree runs while BIST is pending, so a readout that stops ``pix_clk``
+between frames must run it, with ``pix_frame_valid`` low, for BIST to start (section Memory BIST of
+the interface specification).
+
+Resets and test
+~~~~~~~~~~~~~~~
+
+- ``rst_n``, and only ``rst_n``, resets ``u_clock_sleep``. It sets ``awake`` through the core domain's
+  reset synchronizer, which is asserted asynchronously, so the tree runs during the reset and every clock gate latch and
+  SRAM sees its enables low for several edges, as before. After release the tree stops once the
+  core has been idle for 32 cycles.
+- The soft reset does not reset ``u_clock_sleep``. ``CONTROL.SOFT_RESET`` is a wake source, so a
+  soft reset set while the tree is stopped first wakes it (at most four cycles), then reaches the
+  core through its own synchronizer as in release 1.0. The tree runs while the bit is set and for
+  the 32 idle cycles after the core domain leaves reset. The end of the soft reset, four
+  ``core_clk`` cycles after the ``ring_clk`` edge that clears the bit, does not move.
+- ``rst_n`` while the tree is waking clears the wake synchronizers and sets ``awake``, so the tree
+  runs and the reset completes as if the core had been awake. A soft reset while it is waking
+  leaves ``u_clock_sleep`` alone and is itself a wake source, so the wake completes and the soft
+  reset follows it.
+- In test mode the test enable holds the gate open, so shift and capture see every edge, and the
+  reset synchronizers bypass as before. The always-on flops are in the scan chains except the
+  first stage of each synchronizer.
+- BIST keeps the tree running from ``BIST_START`` to ``bist_done``.
+
+Clock tree
+~~~~~~~~~~
+
+The pad net drives three loads: the master gate's clock pin, the head of the always-on branch and
+the head of the ``out_clk`` branch. The master gate's output takes the place of the pad net in the
+construction of section Clock distribution: trunk, deep root gates, sites and gated subtrees
+follow unchanged below it. The always-on branch is trimmed like an ungated site so that its flops
+arrive with the other registers, which keeps the skew target and makes the paths between the
+control and the units ordinary single-cycle paths. The ``out_clk`` branch keeps the pad's lead of
+0.8 ns on the output registers (section Output timing of the interface specification).
+
+.. list-table:: Planned arrival of ``core_clk`` at the slow corner, ns from the port, from the
+   extracted arrivals of run flow_8 with the master gate added
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Arrival
+   * - Pad cell output
+     - ``sg13g2_IOPadIn``
+     - 0.43
+   * - Master gate output
+     - ``sg13g2_slgcp_1`` driving the first trunk buffer beside it
+     - about 0.63
+   * - Trunk, three stages
+     - ``sg13g2_buf_16``
+     - about 0.85, 1.06, 1.25
+   * - Deep root gates, clock pin
+     - ``sg13g2_slgcp_1``
+     - about 1.5
+   * - Root gates in sites, clock pin
+     - ``sg13g2_slgcp_1``
+     - about 2.3
+   * - Registers, behind the master gate and on the always-on branch
+     - 3 to 5 buffer levels and trim below the gates
+     - about 3.15 to 3.60
+   * - SRAM clock pins
+     - one leaf buffer each
+     - the registers' mean less 0.2 (``macro_lead``), within 0.1
+
+The master gate adds about 0.2 ns to every sink behind it. The latest register then arrives about
+3.60 - 0.26 = 3.34 ns after the pad against the limit of 3.5 ns, and the skew with the SRAM clock
+pins is about 0.52 to 0.56 ns against 0.6 ns once every SRAM clock pin is within 0.1 ns of its
+planned lead. The insertion limit holds for the SRAM clock pins too, and there the lag of run
+flow_8 leaves no room: ``u_band1`` lagged the registers' mean by 0.366 ns and ``u_ref1`` by
+0.116 ns, so with the gate ``u_band1``'s pin would arrive about 3.48 ns after the pad. The leaf
+drivers of these two macros are therefore corrected in the tree script in the same change, and the
+clock-targets check fails when any SRAM clock pin is more than 0.1 ns off its planned lead on the
+final database. The ECO's balance keeps its ceiling of 3.3 ns after the pad: it delays early
+subtrees up to the latest register but never past that ceiling, and it never delays the latest
+register itself, so the ceiling is an aim below the limit of 3.5 ns, not a second limit. A latest
+register at 3.34 ns leaves the balanced subtrees at most 0.04 ns short of it.
+
+The enable path runs from the always-on flops (clock at about 3.4 ns, data at about 4.2 ns)
+through one OR gate to the master gate's enable pin, whose clock arrives at about 0.43 ns. The
+clock-gating setup check against the next edge (0.43 + 11.36 ns, less setup and 0.34 ns of
+uncertainty) has about 7 ns of slack at the slow corner, and the hold check against the same edge
+has about 3.7 ns, because the enable changes only while the clock is high and the gate's latch is
+closed.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The idle column of runs/power_split_7.rst (flow_7, typical corner) adds up to 2.75 mW: the root
+tree 2.13 mW, the pixel input 0.09 mW, the register ring 0.07 mW and its clock subtree 0.07 mW, and
+0.38 mW in the other units. While the tree is stopped the root tree no longer switches, and
+neither do the core units' ungated flops and gate latches. What still switches is the pixel side
+on ``pix_clk``, the ring on ``ring_clk`` (0.23 mW together), the pad net, the always-on branch and the
+``out_clk`` branch across the die.
+
+- The ``out_clk`` branch is about 3.4 mm of clock wire on Metal4 and Metal5 (0.17 and 0.09 fF/um),
+  about 0.45 pF with its buffers' inputs, or 0.45 pF x (1.2 V)^2 x 88 MHz = 0.06 mW, and about
+  0.1 mW with the buffers' internal power.
+- The always-on branch has about 2.95 ns of trim (four or five delay cells, two buffers) and 20
+  flops, about 0.05 mW.
+
+The estimate is therefore 0.23 + 0.1 + 0.05 = 0.38 mW plus the leakage and whatever part of the
+units' 0.38 mW does not come from their clocks, at most 0.76 mW if none of it did, against the
+target of 0.90 mW.
+
+The full-load, static-scene and still-scene runs send four frames back to back, and the tree runs
+through their windows, so they gain the ``out_clk`` branch and the always-on branch, about 0.15 mW,
+which nothing in this change takes away. Release 1.1 may not exceed release 1.0's figures (20.10,
+9.51 and 8.67 mW), so that much has to be found in the tree. The still scene is the bench's run with
+98.0% of tiles skipped, reported beside the static scene's 90.7%. The runs on the final netlist,
+with the split by unit and clock subtree, decide.
+
+``out_clk`` keeps running because the host's capture logic may use it as a free-running clock
+between frames, as with the previous camera's board. The ``out_clk`` pad into 10 pF draws about
+10 pF x (3.3 V)^2 x 88 MHz = 9.6 mW from the I/O supply, which the standard-cell figures do not
+include.
 
 Pads
 ----
