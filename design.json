@@ -18,6 +18,7 @@
     "rtl/out_port.sv",
     "rtl/reg_ring.sv",
     "rtl/mem_bist.sv",
+    "rtl/clock_sleep.sv",
     "rtl/fsc_core.sv",
     "rtl/fsc_chip.sv"
   ],

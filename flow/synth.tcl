@@ -160,6 +160,7 @@ set flop_types {t:sg13g2_dfrbp* t:sg13g2_sdf* %u}
 set units {
   u_pix_input u_correction u_band_buffer u_tile_coder u_ref_port u_bit_packer u_out_port
   u_reg_ring u_mem_bist u_tab* u_ref0 u_ref1 u_ref2 u_band0 u_band1 u_*_clk_mux u_*_rst_sync
+  u_clock_sleep
 }
 set channel [open $report_dir/synth_units.txt w]
 puts $channel [format "%-16s %8s %8s %8s" unit logic flops gates]

@@ -28,19 +28,22 @@ module fsc_core #(
 );
 
   // CLOCKS
+  // Everything on core_clk takes it from behind the master gate of
+  // u_clock_sleep, except that unit itself and the forwarded out_clk.
+  logic core_gated_clk;
   logic pix_clock;
   logic ring_clock;
 
   clock_mux u_pix_clk_mux (
     .clk0 (pix_clk),
-    .clk1 (core_clk),
+    .clk1 (core_gated_clk),
     .sel  (test_mode),
     .clk  (pix_clock)
   );
 
   clock_mux u_ring_clk_mux (
     .clk0 (ring_clk),
-    .clk1 (core_clk),
+    .clk1 (core_gated_clk),
     .sel  (test_mode),
     .clk  (ring_clock)
   );
@@ -60,7 +63,7 @@ module fsc_core #(
   logic soft_reset_active;
 
   reset_sync u_core_rst_sync (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_hard_rst_n)
@@ -74,7 +77,7 @@ module fsc_core #(
   );
 
   sync_2ff #(.WIDTH(1)) u_soft_reset_sync (
-    .clk   (core_clk),
+    .clk   (core_gated_clk),
     .rst_n (core_hard_rst_n),
     .d     (soft_reset),
     .q     (soft_reset_core)
@@ -100,11 +103,14 @@ module fsc_core #(
   logic [13:0] fifo_data;
   logic        fifo_empty;
   logic        pix_holding;
+  logic        pix_frame_open;
+  logic [3:0]  fifo_write_gray;
+  logic [3:0]  fifo_read_gray;
   logic        enable;
   logic        bist_pending;
 
   pix_input u_pix_input (
-    .clk             (core_clk),
+    .clk             (core_gated_clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .pix_clk         (pix_clock),
@@ -119,7 +125,10 @@ module fsc_core #(
     .fifo_kind       (fifo_kind),
     .fifo_data       (fifo_data),
     .fifo_empty      (fifo_empty),
-    .pix_holding     (pix_holding)
+    .pix_holding     (pix_holding),
+    .frame_open      (pix_frame_open),
+    .write_gray      (fifo_write_gray),
+    .read_gray       (fifo_read_gray)
   );
 
   // CORRECTION
@@ -144,7 +153,7 @@ module fsc_core #(
   logic [4:0][63:0] tab_sram_rdata;
 
   correction u_correction (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
     .fifo_wake   (fifo_wake),
@@ -177,11 +186,13 @@ module fsc_core #(
   logic [13:0] skip_threshold;
   logic        bist_start;
   logic [11:0] bist_status;
+  logic        ring_request;
+  logic        core_acknowledge;
 
   reg_ring #(
     .NUM_PREDICTORS (NUM_PREDICTORS)
   ) u_reg_ring (
-    .clk              (core_clk),
+    .clk              (core_gated_clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .ring_clk         (ring_clock),
@@ -206,7 +217,9 @@ module fsc_core #(
     .tab_addr         (tab_addr),
     .tab_wdata        (tab_wdata),
     .tab_ack          (tab_ack),
-    .tab_rdata        (tab_rdata)
+    .tab_rdata        (tab_rdata),
+    .ring_request     (ring_request),
+    .core_acknowledge (core_acknowledge)
   );
 
   // MEMORY BIST
@@ -220,7 +233,7 @@ module fsc_core #(
   logic [9:0]  macro_fail;
 
   mem_bist u_mem_bist (
-    .clk           (core_clk),
+    .clk           (core_gated_clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
     .bist_start    (bist_start),
@@ -322,7 +335,7 @@ module fsc_core #(
   band_buffer #(
     .NUM_PREDICTORS (NUM_PREDICTORS)
   ) u_band_buffer (
-    .clk                (core_clk),
+    .clk                (core_gated_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .cor_valid          (cor_valid),
@@ -374,7 +387,7 @@ module fsc_core #(
   tile_coder #(
     .NUM_PREDICTORS (NUM_PREDICTORS)
   ) u_tile_coder (
-    .clk                (core_clk),
+    .clk                (core_gated_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .band_wake          (band_wake),
@@ -420,7 +433,7 @@ module fsc_core #(
   );
 
   ref_port u_ref_port (
-    .clk        (core_clk),
+    .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .fill_req   (fill_req),
@@ -460,7 +473,7 @@ module fsc_core #(
   );
 
   bit_packer u_bit_packer (
-    .clk          (core_clk),
+    .clk          (core_gated_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .coder_active (coder_active),
@@ -479,7 +492,7 @@ module fsc_core #(
   );
 
   out_port u_out_port (
-    .clk            (core_clk),
+    .clk            (core_gated_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .word_valid     (word_valid),
@@ -493,7 +506,7 @@ module fsc_core #(
 
   // SRAM MACROS
   sram_2048x64 u_tab0 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (tab_sram_req[0]),
     .we        (tab_sram_we),
@@ -510,7 +523,7 @@ module fsc_core #(
   );
 
   sram_2048x64 u_tab1 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (tab_sram_req[1]),
     .we        (tab_sram_we),
@@ -527,7 +540,7 @@ module fsc_core #(
   );
 
   sram_2048x64 u_tab2 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (tab_sram_req[2]),
     .we        (tab_sram_we),
@@ -544,7 +557,7 @@ module fsc_core #(
   );
 
   sram_2048x64 u_tab3 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (tab_sram_req[3]),
     .we        (tab_sram_we),
@@ -561,7 +574,7 @@ module fsc_core #(
   );
 
   sram_2048x64 u_tab4 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (tab_sram_req[4]),
     .we        (tab_sram_we),
@@ -578,7 +591,7 @@ module fsc_core #(
   );
 
   sram_2048x64 u_ref0 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (ref0_req),
     .we        (ref0_we),
@@ -595,7 +608,7 @@ module fsc_core #(
   );
 
   sram_2048x64 u_ref1 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (ref1_req),
     .we        (ref1_we),
@@ -612,7 +625,7 @@ module fsc_core #(
   );
 
   sram_2048x64 u_ref2 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (ref2_req),
     .we        (ref2_we),
@@ -629,7 +642,7 @@ module fsc_core #(
   );
 
   sram_512x64 u_band0 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (band0_req),
     .we        (band0_we),
@@ -646,7 +659,7 @@ module fsc_core #(
   );
 
   sram_512x64 u_band1 (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .req       (band1_req),
     .we        (band1_we),
@@ -660,6 +673,27 @@ module fsc_core #(
     .bist_data (bist_data),
     .bist_fail (macro_fail[9]),
     .test_mode (test_mode)
+  );
+
+  // CLOCK SHUTDOWN
+  clock_sleep u_clock_sleep (
+    .clk              (core_clk),
+    .rst_n            (core_hard_rst_n),
+    .test_mode        (test_mode),
+    .gclk             (core_gated_clk),
+    .pix_frame_open   (pix_frame_open),
+    .fifo_write_gray  (fifo_write_gray),
+    .fifo_read_gray   (fifo_read_gray),
+    .ring_request     (ring_request),
+    .soft_reset       (soft_reset),
+    .core_rst_n       (core_rst_n),
+    .fifo_valid       (fifo_valid),
+    .cor_idle         (cor_idle),
+    .dp_busy          (dp_busy),
+    .out_valid        (out_valid),
+    .ring_acknowledge (core_acknowledge),
+    .bist_pending     (bist_pending),
+    .bist_active      (bist_active)
   );
 
 endmodule

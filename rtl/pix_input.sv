@@ -18,7 +18,11 @@ module pix_input (
   output logic [1:0]  fifo_kind,
   output logic [13:0] fifo_data,
   output logic        fifo_empty,
-  output logic        pix_holding       // pixel side between frames and refusing
+  output logic        pix_holding,      // pixel side between frames and refusing
+
+  output logic        frame_open,       // pix_clk domain, accepted frame before its last pixel
+  output logic [3:0]  write_gray,       // pix_clk domain
+  output logic [3:0]  read_gray
 );
 
   localparam logic [1:0] KIND_PIXEL   = 2'd0;
@@ -147,6 +151,20 @@ module pix_input (
     end
   end
 
+  // FRAME OPEN FOR THE CLOCK WAKE
+  // Its own flop rather than a decode of the state, so that a glitch-free level
+  // crosses into the core clock. It falls on the last pixel's edge, so a pixel
+  // clock that stops after the frame leaves it low.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      frame_open <= 1'b0;
+    end else if (frame_start) begin
+      frame_open <= allow_pix;
+    end else if (frame_error || line_error || (capture && frame_end)) begin
+      frame_open <= 1'b0;
+    end
+  end
+
   // PIXEL COUNTERS
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -188,7 +206,6 @@ module pix_input (
   // the Gray pointer moves on the same edge, so a stopped pix_clk strands nothing.
   logic [15:0] entry [8];
   logic [3:0]  write_pointer;
-  logic [3:0]  write_gray;
   logic [3:0]  write_pointer_next;
 
   assign write_pointer_next = write_pointer + 4'd1;
@@ -218,7 +235,6 @@ module pix_input (
   logic       gate_enable;
   logic [3:0] write_gray_core;
   logic [3:0] read_pointer;
-  logic [3:0] read_gray;
   logic       not_empty;
 
   sync_2ff #(.WIDTH(4)) u_pointer_sync (

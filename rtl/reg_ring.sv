@@ -32,7 +32,10 @@ module reg_ring #(
   output logic [13:0] tab_addr,
   output logic [63:0] tab_wdata,
   input  logic        tab_ack,
-  input  logic [63:0] tab_rdata
+  input  logic [63:0] tab_rdata,
+
+  output logic        ring_request,     // ring domain, a core access is on its way
+  output logic        core_acknowledge  // core domain
 );
 
   localparam logic [1:0] OP_READ        = 2'd0;
@@ -199,6 +202,9 @@ module reg_ring #(
   logic acknowledge;
   logic core_ready;
   logic request_core;
+
+  assign ring_request = request;
+  assign core_acknowledge = acknowledge;
 
   sync_2ff #(.WIDTH(1)) u_request_sync (
     .clk   (clk),

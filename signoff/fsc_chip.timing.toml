@@ -68,7 +68,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pix_input.allow", "u_core.u_pix_input.holding"]
+from = ["u_core.u_pix_input.allow", "u_core.u_pix_input.holding", "u_core.u_pix_input.frame_open"]
 reason = "levels between the pixel input and the core that change once per frame at most"
 
 [[crossing]]
