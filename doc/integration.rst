@@ -372,6 +372,11 @@ release GDS in a run of its own (runs/drc_extra_8.txt).
    * - Item
      - flow_8
      - Effect on the board or tester
+   * - Clock shutdown between frames (next release)
+     - RTL and its bench on main, layout not built; ``out_clk`` keeps running, so the host sees no
+       change at the pins, but the forwarded clock's branch moves ahead of the master gate
+     - the board setup and hold of ``out_data`` against ``out_clk`` at 10 pF are given again from
+       the first layout with the change; until then the figures of flow_8 stand for release 1.0 only
    * - Final netlist against the RTL (sign-off's rtl check)
      - open inside the full sign-off run (550 of 6,078 registers reported, through registers that
        synthesis merges); the same check run alone on the same netlist proves every register

@@ -169,3 +169,11 @@ reached global or detailed routing.
      -
      -
      -
+   * - shutdown_rtl_1
+     - clock shutdown RTL: release bench and ``sleep_tb`` pass, coverage and mutants with both, flow through global placement
+     -
+     -
+     -
+     -
+     -
+     -

@@ -3,3 +3,16 @@ include = ["signoff/fsc_chip.limits.toml", "signoff/fsc_chip.timing.toml", "sign
 # The kit's extra rules run as at a release, which leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
+
+# Second bench: the core clock's shutdown between frames, wake races and resets around it.
+[[extra_bench]]
+top = "sleep_tb"
+files = ["tb/fsc_bench_pkg.sv", "tb/fsc_monitor.sv", "tb/sleep/sleep_tb.sv"]
+inc = ["scripts"]
+plusargs = [
+  "+test=wake",
+  "+test=ring_asleep",
+  "+test=reset_asleep +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=reset_asleep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+  "+test=test_hold",
+]

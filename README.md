@@ -54,6 +54,15 @@ report, a review finding or a failing test, named in its commit message. Since t
 commit 1478d71 sets six predictors (the size target) and commit 02a6b7b quiets the correction's
 read pipeline, the drift settings and the skip flags (the static-scene power target).
 
+**Towards release 1.1.** Main now holds a power recovery that stops the whole `core_clk` tree
+between frames behind one master gate (doc/plan.rst, section Clock shutdown between frames): the
+wake and sleep control `clock_sleep`, the pixel input's and register ring's wake outputs, the
+second bench `sleep_tb` for the shutdown's races and resets, and the documents. The release bench
+is unchanged and passes on this RTL (runs/shutdown_rtl_1.rst). The layout has not been built with it yet: the tree script
+does not place the master gate or build the always-on and `out_clk` branches, and `make signoff`
+has not been run on main since. Every figure in the table below is release 1.0's design (runs
+flow_8 and flow_9), and release 1.0 rebuilds from its own commit.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | flow_8 |
@@ -97,7 +106,7 @@ placed pads disagree.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `fsc_chip` holds the pads and `u_core` |
-| `tb/`, `tests/` | self-checking chip testbench; `tests/gen_cases.py` writes its inputs into `tests/cases/` |
+| `tb/`, `tests/` | self-checking chip testbench of release 1.0; `tests/gen_cases.py` writes its inputs into `tests/cases/`; `tb/sleep/` the second bench, for the clock shutdown |
 | `model/` | bit-exact reference model of correction, coder and decoder |
 | `constraints/` | SDC per mode: `func.sdc`, `shift.sdc`, `bist.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
