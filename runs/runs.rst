@@ -170,7 +170,7 @@ reached global or detailed routing.
      -
      -
    * - shutdown_rtl_1
-     - clock shutdown RTL: release bench and ``sleep_tb`` pass, coverage and mutants with both, flow through global placement
+     - clock shutdown RTL: release bench and ``sleep_tb`` pass, coverage and mutants with both, flow through global placement; clock tree step with the unchanged tree script: insertion 4.217 ns over 3.5
      -
      -
      -

@@ -58,5 +58,27 @@ Weaknesses
   ``TABLE_FILL`` against a frame and scan shift are not in it.
 - The clock generation of ``sleep_tb`` repeats 16 lines of the release bench, which is locked.
 
-What did not run: gatesim, equivalence and everything after placement. The layout has not been
-built with the shutdown.
+First clock tree step
+---------------------
+
+With the tree script of release 1.0 unchanged, the flow was run once more from the same placement
+to the clock tree step (``5_cts.odb``), and scripts/clock_report.tcl read it on placement
+estimates (func, slow corner):
+
+::
+
+    core_clk  registers   5765  insertion 4.217  at the pad 0.258  mean 4.147  earliest 3.999  latest 4.474 (late 4.726)  skew 0.476
+    FAIL core_clk func insertion 4.217 ns over 3.5
+    ok   core_clk func register skew 0.476 ns (limit 0.6)
+    ok   core_clk func skew with macros 0.529 ns (limit 0.6)
+    out_clk   pad input 1.919  output registers 4.016 to 4.240, 2.097 after the pad
+
+The script takes the master gate for one more clock gate (191 gates and muxes in three heights) and
+builds its output net as a gated subtree from the registers up, so the trunk, the deep root gates
+and the sites of section Clock distribution of the plan are not built below it, and the insertion
+is 0.7 ns over the limit. On the pad net, which now holds the always-on flops, the ``out_clk`` pad and the master gate, it
+built six sites and single loads. The tree script therefore has to take the master gate's output as the root of
+the trunk construction, as the plan says, before any routed run.
+
+What did not run: gatesim, equivalence and everything after the clock tree step. The layout has not
+been built with the shutdown.
