@@ -874,8 +874,42 @@ the head of the ``out_clk`` branch. The master gate's output takes the place of 
 construction of section Clock distribution: trunk, deep root gates, sites and gated subtrees
 follow unchanged below it. The always-on branch is trimmed like an ungated site so that its flops
 arrive with the other registers, which keeps the skew target and makes the paths between the
-control and the units ordinary single-cycle paths. The ``out_clk`` branch keeps the pad's lead of
-0.8 ns on the output registers (section Output timing of the interface specification).
+control and the units ordinary single-cycle paths. The ``out_clk`` branch keeps the output
+registers clocked well after the pad (section Output timing of the interface specification).
+
+The flow builds it as follows (flow/place.tcl, flow/cts.tcl, flow/clock_balance.tcl):
+
+- **Placement.** Right after global placement, before the scan chains are stitched by location,
+  the master gate, found by query as the clock gate on the ``core_clk`` pad net whose tree reaches
+  the SRAM clock pins, moves to the core edge under the pad, and the always-on registers and gates
+  (every other load of the pad net, the registers behind those gates and the driver of the
+  master gate's enable, 22 cells) move into two columns below it. Stitched after the move, their
+  chain neighbours lie beside them; moved after stitching, in the first placement of this design,
+  their scan nets ran to the old neighbours and took repair buffers and larger flops that toggle
+  with the data.
+- **Master gate.** The tree step places the gate at the legal point under the pad, leaves it out
+  of the clock gates that are built from the registers up, and builds the trunk from the pad's
+  position with the gate's output as its net. No trim goes behind the gate.
+- **SRAM leaves.** Each SRAM's two clock pins take a leaf buffer of their own, placed outside the
+  halo in front of the pins, which joins the nodes of its site. After the trim, a pin that still
+  leads the registers' mean by more than 0.05 ns beyond ``macro_lead`` gets a delay cell (about
+  0.2 ns) or a ``sg13g2_buf_1`` (about 0.09 ns) ahead of its leaf, in up to two rounds; the ECO
+  does the same on extracted parasitics in every round, as far as the read paths' setup allows.
+  The ECO's split of slow clock nets leaves an SRAM's pins on their level. The clock report fails
+  when any SRAM clock pin is more than 0.1 ns off ``macro_lead``.
+- **Always-on branch.** One ``sg13g2_buf_8`` beside the master gate heads the always-on loads in
+  bands of nodes and sinks, and a delay chain ahead of it brings them to 0.18 ns under the latest
+  register; the trim rounds then treat them like any other sink.
+- **out_clk branch.** A chain of ``sg13g2_buf_16`` from the trunk head, down the trunk's line and
+  across to the east pad, one every 1,000 um at most. After the trim, a delay chain ahead of the
+  pad sets its input 1.3 ns ahead of the earliest output register at the slow corner. In run
+  flow_8 that distance was 1.036 ns, with 0.029 ns of board hold at the fast corner and 4.06 ns
+  of board setup to spare, so the aim gives hold more margin at setup's expense.
+- **Buffer sizes.** Before the trim, every tree buffer whose worst load edge is within 0.07 ns at
+  the slow corner takes the next smaller size in one batch, and goes back where the load edge,
+  estimated again, is over 0.12 ns. The builder sizes buffers by span alone, and the smaller
+  sizes are where the tree pays for the master gate and the two branches at full load (section
+  Power estimate).
 
 .. list-table:: Planned arrival of ``core_clk`` at the slow corner, ns from the port, from the
    extracted arrivals of run flow_8 with the master gate added

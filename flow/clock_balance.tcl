@@ -51,6 +51,27 @@ proc input_pad {port} {
   error "no input pad on $port"
 }
 
+# The master gate that stops the core_clk tree between frames: the clock gate
+# on the core_clk pad net that clocks the SRAMs. Delay never goes behind it,
+# since every sink of core_clk but the always-on branch lies below it.
+proc is_master_gate {inst} {
+  if {![info exists ::master_gate_name]} {
+    set ::master_gate_name ""
+    foreach iterm [[[[input_pad core_clk] findITerm p2c] getNet] getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_clock_gate $gate]} {
+        continue
+      }
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set ::master_gate_name [$gate getName]
+        }
+      }
+    }
+  }
+  return [expr {[$inst getName] eq $::master_gate_name}]
+}
+
 proc sink_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -184,6 +205,10 @@ proc delay_early_nodes {net latest {offset 0.0}} {
   lassign [tree_below $net] nodes sinks
   set inserted 0
   foreach {iterm below} $nodes {
+    # An SRAM's own leaf is aimed by aim_sram_clock, on the registers' mean.
+    if {[sram_leaf $below]} {
+      continue
+    }
     lassign [sink_window $below] low high
     if {$low eq ""} {
       continue
@@ -193,6 +218,9 @@ proc delay_early_nodes {net latest {offset 0.0}} {
     set need [expr {round(($latest - 0.6 * $::window - $low) / $::cell_delay)}]
     set room [expr {int(($latest - $high) / $::room_delay)}]
     set cells [expr {max(0, min($need, $room))}]
+    if {[is_master_gate [$iterm getInst]]} {
+      set cells 0
+    }
     if {$cells > 0} {
       if {[is_clock_gate [$iterm getInst]]} {
         insert_delay_after_gate [$iterm getInst] $cells
@@ -226,6 +254,134 @@ proc delay_early_nodes {net latest {offset 0.0}} {
     }
   }
   return $inserted
+}
+
+# A net whose loads are the clock pins of one SRAM.
+proc sram_leaf {net} {
+  set macros {}
+  foreach iterm [net_loads $net] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    dict set macros [[$iterm getInst] getName] 1
+  }
+  return [expr {[dict size $macros] == 1}]
+}
+
+# BUFFER SIZES
+# The builder chooses a buffer by the span that it drives, which leaves most
+# leaf and level buffers stronger than their load needs, and every clock
+# buffer toggles at the full clock rate while its branch runs. A tree buffer
+# whose worst load edge is within size_margin at the slow corner takes the
+# next smaller size, in one batch, and goes back where the parasitics,
+# estimated again, give a load edge over size_limit. On the shutdown tree's
+# first placement, one such pass took 644 of 1,339 buffers a size down
+# (268 sg13g2_buf_8, 372 sg13g2_buf_4, 4 sg13g2_buf_16) and put 0.13 ns on the
+# latest register before the trim; a second pass put 0.08 ns more on it and
+# left 20 load edges over the limit, so there is one pass.
+set size_margin 0.07
+set size_limit 0.12
+set smaller_size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+
+proc load_edge {inst} {
+  set worst 0.0
+  foreach iterm [net_loads [node_output $inst]] {
+    set slew [get_property [sink_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Call with the parasitics estimated. Returns the number of buffers that
+# stayed a size down.
+proc downsize_tree_buffers {estimate} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clock_tree_* [$inst getName]] || ![dict exists $::smaller_size $master]
+        || [load_edge $inst] > $::size_margin} {
+      continue
+    }
+    lappend changed [list $inst $master]
+  }
+  foreach entry $changed {
+    lassign $entry inst master
+    replace_cell [$inst getName] [dict get $::smaller_size $master]
+  }
+  # replace_cell leaves the nets' estimates stale, so they are made again
+  # before the edges are read.
+  eval $estimate
+  set kept 0
+  foreach entry $changed {
+    lassign $entry inst master
+    if {[load_edge $inst] > $::size_limit} {
+      replace_cell [$inst getName] $master
+    } else {
+      incr kept
+    }
+  }
+  eval $estimate
+  puts "[llength $changed] tree buffers a size down, [expr {[llength $changed] - $kept}] of them back"
+  return $kept
+}
+
+# SRAM CLOCK AIM
+# Delay cells come in steps of 0.2 to 0.3 ns, so the trim leaves an SRAM
+# clock pin up to 0.15 ns off its lead, against the 0.1 ns that the clock
+# report allows. Ahead of the SRAM's own leaf buffer, a delay cell takes about
+# 0.2 ns and a sg13g2_buf_1 about 0.09 ns at the slow corner (measured on the
+# shutdown tree's first placement), so a pin that leads by more than
+# sram_tolerance beyond macro_lead gets both kinds, at most max_cells of them.
+# Returns the number of cells, or -1 if the pin has no leaf of its own.
+set sram_delay_step 0.21
+set sram_buffer_step 0.09
+set sram_buffer_cell sg13g2_buf_1
+set sram_tolerance 0.05
+proc aim_sram_clock {inst mean max_cells} {
+  set iterm [$inst findITerm A_CLK]
+  set arrival [clock_arrival [sink_pin $iterm] core_clk]
+  if {$arrival eq ""} {
+    return 0
+  }
+  set excess [expr {$mean - $arrival - $::macro_lead}]
+  if {$excess <= $::sram_tolerance} {
+    return 0
+  }
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  if {![sram_leaf [$iterm getNet]] || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    return -1
+  }
+  set delays [expr {int(($excess + 0.04) / $::sram_delay_step)}]
+  set buffers [expr {round(($excess - $delays * $::sram_delay_step) / $::sram_buffer_step)}]
+  set cells [concat [lrepeat $delays $::delay_cell] [lrepeat $buffers $::sram_buffer_cell]]
+  set cells [lrange $cells 0 [expr {$max_cells - 1}]]
+  set input [$leaf findITerm A]
+  lassign [legal_point {*}[iterm_xy $input]] x y
+  foreach cell $cells {
+    set name balance_[incr ::balance_count]
+    insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins [list [sink_pin $input]] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "%s: clock lead %.3f ns on the register mean %.3f, %d delay cells and %d buffers ahead of its leaf" \
+    [$inst getName] [expr {$mean - $arrival}] $mean [expr {min($delays, [llength $cells])}] \
+    [expr {[llength $cells] - min($delays, [llength $cells])}]]
+  return [llength $cells]
+}
+
+proc register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [clock_arrival $pin $clock]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # TREE BUILDER
@@ -538,9 +694,12 @@ proc load_items {net} {
 # TRUNK
 # A strong buffer at the core edge by the pad, and one more every
 # trunk_spacing, first along the pad's side of the core and then across to
-# the centre buffer, which drives the given items.
-proc build_trunk {pad_net items} {
-  set pad [[$pad_net getFirstOutput] getInst]
+# the centre buffer, which drives the given items. The pad is the net's driver
+# unless given: the core_clk trunk hangs on the master gate below its pad.
+proc build_trunk {pad_net items {pad ""}} {
+  if {$pad eq ""} {
+    set pad [[$pad_net getFirstOutput] getInst]
+  }
   set pad_box [$pad getBBox]
   set pad_x [um [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
   set pad_y [um [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
@@ -653,7 +812,7 @@ proc trim_early {net latest {offset 0.0}} {
       set need [expr {$latest - 0.6 * $::window - $low - $offset}]
       set delay [expr {min($need, $latest - $high - $offset)}]
       set done 0.0
-      if {$delay >= $least} {
+      if {$delay >= $least && ![is_master_gate $inst]} {
         if {[is_gate_or_mux $inst]} {
           incr inserted [insert_chain_after $inst $delay]
           set done $delay

@@ -26,6 +26,11 @@ if {$step eq "tree"} {
   # The out_clk pad leads the output registers against the board's hold, as
   # the SRAM clock pins lead theirs by macro_lead (clock_balance.tcl).
   set out_clock_lead 0.8
+  # The out_clk branch no longer shares the tree: its pad input is aimed this
+  # far ahead of the earliest output register at the slow corner. flow_8 had
+  # 1.036 ns and a fast-corner board hold of +0.029 ns, and the coded outputs
+  # had 4.06 ns of setup to spare, so the aim is set above it.
+  set out_clock_aim 1.3
   set trunk_spacing 1000.0
   set site_span 500.0
   set deep_delay 1.0
@@ -44,12 +49,42 @@ if {$step eq "tree"} {
     return $height
   }
   set clock_pads [lmap port {pix_clk ring_clk core_clk} {input_pad $port}]
+
+  # MASTER GATE
+  # The clock gate that stops the core_clk tree between frames (doc/plan.rst,
+  # section Clock shutdown between frames), found by query (is_master_gate in
+  # clock_balance.tcl). It stands at the trunk head, at the core
+  # edge under the pad, and its output takes the pad net's place in the
+  # construction below. The pad net keeps the gate, the always-on branch of
+  # the wake and sleep control and the out_clk branch.
+  set core_pad [input_pad core_clk]
+  set core_pad_net [[$core_pad findITerm p2c] getNet]
+  set master_gate NULL
+  foreach iterm [net_loads $core_pad_net] {
+    if {[is_master_gate [$iterm getInst]]} {
+      set master_gate [$iterm getInst]
+    }
+  }
+  if {$master_gate eq "NULL"} {
+    error "no clock gate on the core_clk pad net clocks the SRAMs"
+  }
+  set master_net [node_output $master_gate]
+  set pad_box [$core_pad getBBox]
+  lassign [legal_point [um [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]] \
+    [um [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]] head_x head_y
+  $master_gate setLocation [ord::microns_to_dbu $head_x] [ord::microns_to_dbu $head_y]
+  puts [format "master gate %s at the trunk head (%.1f, %.1f)" [$master_gate getName] $head_x $head_y]
+
   set nodes {}
   set pending [lmap pad $clock_pads {[$pad findITerm p2c] getNet}]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net]
     foreach iterm [net_loads $net] {
       set inst [$iterm getInst]
+      if {$inst eq $master_gate} {
+        lappend pending $master_net
+        continue
+      }
       if {[is_tree_node $inst] && $inst ni $nodes} {
         lappend nodes $inst
         lappend pending [node_output $inst]
@@ -79,14 +114,43 @@ if {$step eq "tree"} {
   }
   puts "[llength $nodes] clock gates and test muxes in [dict size $heights] heights"
 
+  # SRAM LEAVES
+  # Each SRAM takes its two clock pins from a leaf buffer of its own, placed
+  # outside its halo in front of the pins, so that no leaf net runs round a
+  # macro and no trim that serves registers lies above an SRAM's clock. In
+  # flow_9 u_band1's leaf stood on the far side of its macro and u_ref1 shared
+  # a trimmed leaf with registers, and both clocked late
+  # (runs/sram_clock_lead_9.rst). The leaf joins the nodes of its site, and
+  # the trim delays it on its own.
+  set sram_pins {}
+  foreach iterm [net_loads $master_net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend sram_pins [[$iterm getInst] getName] $iterm
+    }
+  }
+  dict for {name iterms} $sram_pins {
+    lassign [group_centre [lmap iterm $iterms {list $iterm {*}[iterm_xy $iterm] 0}]] x y span
+    set leaf [new_buffer $leaf_cell $x $y]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [node_output $leaf]
+    }
+    [$leaf findITerm A] connect $master_net
+    puts "$name: clock pins on leaf [$leaf getName]"
+  }
+
   # PAD TREES
   # The root gates with the deepest subtrees, near the centre of the logic,
   # take the clock from one buffer below the trunk. The other loads gather
   # into sites, where nodes and sinks form bands, so that the early sinks of
-  # one place share one delay, and one tree joins the sites.
+  # one place share one delay, and one tree joins the sites. For core_clk the
+  # master gate's output is the root, and the trunk runs from the gate.
   foreach pad $clock_pads {
     sta::worst_slack_cmd max
     set net [[$pad findITerm p2c] getNet]
+    if {$pad eq $core_pad} {
+      set net $master_net
+    }
     set items [load_items $net]
     lassign [group_centre $items] centre_x centre_y span
     set deep {}
@@ -130,12 +194,66 @@ if {$step eq "tree"} {
     foreach iterm [net_loads $net] {
       lappend items [list $iterm {*}[iterm_xy $iterm] 0]
     }
-    lappend created {*}[build_trunk $net $items]
+    lappend created {*}[build_trunk $net $items $pad]
     puts "[$pad getName]: [llength $deep] deep loads, [llength $sites] sites and single loads, [llength $created] buffers"
   }
+
+  # ALWAYS-ON AND OUT_CLK BRANCHES
+  # The wake and sleep control's registers and gates hang on one buffer beside
+  # the master gate, in bands of nodes and sinks. The out_clk pad takes a
+  # chain of buffers of its own from the trunk head, down the trunk's line and
+  # across to the east pad, as the trunk is built.
+  set always_items {}
+  set out_items {}
+  foreach iterm [net_loads $core_pad_net] {
+    set inst [$iterm getInst]
+    if {$inst eq $master_gate} {
+      continue
+    }
+    set item [list $iterm {*}[iterm_xy $iterm] 0]
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend always_items $item
+    } else {
+      lappend out_items $item
+    }
+  }
+  if {[llength $always_items] == 0 || [llength $out_items] != 1} {
+    error "core_clk pad net: [llength $always_items] always-on loads and [llength $out_items] pad loads"
+  }
+  lassign [group_centre $always_items] x y span
+  set always_head [new_buffer $level_cell $x $y]
+  set created [list $always_head {*}[build_bands [node_output $always_head] $always_items 0 1]]
+  [$always_head findITerm A] connect $core_pad_net
+  lappend created {*}[build_trunk $core_pad_net $out_items $core_pad]
+  puts "[$core_pad getName] pad net: master gate, [llength $always_items] always-on loads, out_clk pad, [llength $created] buffers"
+
+  # BUFFER SIZES
+  # Tree buffers take the smallest size that their load allows
+  # (downsize_tree_buffers in clock_balance.tcl), before the trim balances
+  # the tree again. The clock shutdown adds the always-on and out_clk branches
+  # and the master gate to the full-load power, and the smaller buffers are
+  # where the tree pays for them (doc/plan.rst, section Clock shutdown between
+  # frames).
+  clock_parasitics
+  downsize_tree_buffers clock_parasitics
   detailed_placement
   clock_parasitics
   report_clock_latency -clock core_clk
+
+  # The always-on branch is delayed at its head like an ungated site, so that
+  # its registers arrive with the others and the paths between the control
+  # and the units stay ordinary single-cycle paths.
+  set balance_clock core_clk
+  sta::worst_slack_cmd max
+  set latest [latest_register $core_pad_net]
+  lassign [sink_window [node_output $always_head]] low high
+  set delay [expr {min($latest - 0.6 * $window - $low, $latest - $high)}]
+  set cells 0
+  if {$delay >= 0.6 * $short_delay} {
+    set cells [insert_chain [$always_head findITerm A] $delay]
+  }
+  puts [format "always-on branch: registers from %.3f to %.3f ns, latest register %.3f ns, %d delay cells at its head" \
+    $low $high $latest $cells]
 
   # TRIM
   # The bands leave the spread of delay within each band and the wire lengths
@@ -156,9 +274,63 @@ if {$step eq "tree"} {
       }
     }
   }
+  # SRAM CLOCK AIM
+  # The trim leaves each SRAM clock pin up to 0.15 ns off its lead on the
+  # registers' mean; small cells ahead of its own leaf take it within 0.05 ns.
+  set balance_clock core_clk
+  for {set round 1} {$round <= 2} {incr round} {
+    clock_parasitics
+    sta::worst_slack_cmd max
+    set mean [register_mean core_clk]
+    set inserted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        incr inserted [expr {max(0, [aim_sram_clock $inst $mean 4])}]
+      }
+    }
+    puts [format "SRAM clock aim round %d: register mean %.3f ns, %d cells" $round $mean $inserted]
+    if {$inserted == 0} {
+      break
+    }
+  }
   detailed_placement
   clock_parasitics
   report_clock_latency -clock core_clk
+
+  # OUT_CLK LEAD
+  # The out_clk pad input is delayed to out_clock_aim ahead of the earliest
+  # output register.
+  sta::worst_slack_cmd max
+  set out_pad [[lindex $out_items 0 0] getInst]
+  set data_pads {}
+  foreach port [get_ports {out_data[*] out_valid out_band_start}] {
+    foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+      if {[[$iterm getInst] findITerm c2p] ne "NULL"} {
+        lappend data_pads [get_pins "[[$iterm getInst] getName]/c2p"]
+      }
+    }
+  }
+  set out_arrivals {}
+  foreach pin [get_fanin -to $data_pads -startpoints_only -flat] {
+    set arrival [clock_arrival $pin core_clk]
+    if {$arrival ne ""} {
+      lappend out_arrivals $arrival
+    }
+  }
+  set pad_arrival [clock_arrival [get_pins "[$out_pad getName]/c2p"] core_clk]
+  if {[llength $out_arrivals] == 0 || $pad_arrival eq ""} {
+    error "out_clk pad input or the output registers not timed"
+  }
+  set out_earliest [tcl::mathfunc::min {*}$out_arrivals]
+  set delay [expr {$out_earliest - $pad_arrival - $out_clock_aim}]
+  set cells 0
+  if {$delay >= 0.6 * $short_delay} {
+    set cells [insert_chain [$out_pad findITerm c2p] $delay]
+    detailed_placement
+    clock_parasitics
+  }
+  puts [format "out_clk pad input %.3f ns, output registers from %.3f ns, %d cells ahead of the pad" \
+    $pad_arrival $out_earliest $cells]
   puts "[llength [get_cells clock_tree_*]] clock tree buffers, [llength [get_cells trim_*]] delay cells"
 
   # CONSTRAINTS WITH THE TREE

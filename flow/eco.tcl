@@ -359,44 +359,34 @@ proc balance_test_muxes {figures} {
 # SRAM CLOCK LEAD
 # Each SRAM clock pin is aimed macro_lead ahead of the registers' mean
 # arrival (doc/plan.rst, section Clock distribution). A pin that leads by
-# more than half a delay cell beyond that gets delay cells ahead of it, as far
-# as the macro's read paths have setup slack for them.
+# more than that gets delay cells and small buffers ahead of its own leaf
+# buffer (aim_sram_clock in clock_balance.tcl), as far as the macro's read
+# paths have setup slack for them. A pin without a leaf of its own, as the
+# tree before release 1.1 built them, gets delay cells at the pin.
 proc balance_sram_clocks {} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
-    }
-    set arrival [clock_arrival $pin core_clk]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean [register_mean core_clk]
   set inserted 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set iterm [$inst findITerm A_CLK]
-    set arrival [clock_arrival [sink_pin $iterm] core_clk]
-    if {$arrival eq ""} {
-      continue
-    }
-    set lead [expr {$mean - $arrival}]
-    set cells [expr {max(0, round(($lead - $::macro_lead) / $::cell_delay))}]
     set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1]
     set setup [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 0.0}]
     set room [expr {max(0, int(($setup - 0.3) / $::room_delay))}]
-    set cells [expr {min($cells, $room)}]
-    puts [format "%s: clock lead %.3f ns on the register mean %.3f, read setup %.3f ns, %d delay cells" \
-      [$inst getName] $lead $mean $setup $cells]
-    if {$cells > 0} {
-      insert_delay $iterm $cells
-      incr inserted $cells
+    set cells [aim_sram_clock $inst $mean $room]
+    if {$cells < 0} {
+      set iterm [$inst findITerm A_CLK]
+      set lead [expr {$mean - [clock_arrival [sink_pin $iterm] core_clk]}]
+      set cells [expr {min($room, max(0, round(($lead - $::macro_lead) / $::cell_delay)))}]
+      puts [format "%s: clock lead %.3f ns on the register mean %.3f, %d delay cells at the pin" \
+        [$inst getName] $lead $mean $cells]
+      if {$cells > 0} {
+        insert_delay $iterm $cells
+      }
     }
+    incr inserted $cells
   }
-  puts "$inserted delay cells ahead of SRAM clock pins"
+  puts "$inserted cells ahead of SRAM clock pins"
 }
 
 # CLOCK NET SPAN
@@ -506,10 +496,23 @@ proc split_slow_clock_nets {limit} {
         lappend items [list $iterm {*}[iterm_xy $iterm] 0.0]
       }
     }
-    if {[llength $items] < 2} {
+    # An SRAM's clock pins stay on the level that the tree gave them: a split
+    # that moved u_band1's pin below a buffer of its own made it the latest
+    # sink of flow_9 (runs/sram_clock_lead_9.rst). A net of one macro's pins
+    # is only upsized, and elsewhere the SRAM pins stay with the driver.
+    set sram_items {}
+    set register_items {}
+    foreach item $items {
+      if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
+        lappend sram_items $item
+      } else {
+        lappend register_items $item
+      }
+    }
+    if {[llength $register_items] < 2} {
       continue
     }
-    lassign [split_at_gap $items] first second
+    lassign [split_at_gap $register_items] first second
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [group_centre $first] first_x first_y
     lassign [group_centre $second] second_x second_y
@@ -746,9 +749,7 @@ for {set round 1} {$round <= 4} {incr round} {
       $balance_clock $earliest $latest $inserted]
   }
   set balance_clock core_clk
-  if {$round == 1} {
-    balance_sram_clocks
-  }
+  balance_sram_clocks
   balance_test_muxes $shift
   delay_tester_inputs $shift
   delay_shift_endpoints $shift

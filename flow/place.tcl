@@ -14,6 +14,78 @@ if {$step eq "global"} {
   # around their macros and pads rather than spread over the whole channel.
   global_placement -density 0.60 -timing_driven -routability_driven
 
+  # MASTER GATE AND ALWAYS-ON LOGIC
+  # The master gate that stops the core_clk tree between frames stands at the
+  # head of the trunk, at the core edge under the core_clk pad, and the wake
+  # and sleep control beside it on a short always-on branch (doc/plan.rst,
+  # section Clock shutdown between frames). Both are found by query: the
+  # master gate is the clock gate on the pad net that clocks the SRAMs, the
+  # always-on logic is every other register and gate that the pad net clocks,
+  # the registers behind those gates, and the cell that drives the master
+  # gate's enable. They move beside the trunk head before the scan chains are
+  # stitched by location, so that their chain neighbours are near them, and
+  # before the repair, which buffers their long data nets; legalization finds
+  # them sites. Moved after stitching, as in the first placement of this
+  # design, their scan nets ran to their old neighbours and took repair
+  # buffers and larger flops that toggle with the data.
+  set clock_pad NULL
+  foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+      set clock_pad [$iterm getInst]
+    }
+  }
+  set pad_net [[$clock_pad findITerm p2c] getNet]
+  set master_gate NULL
+  set always_on {}
+  foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set clocks_sram 0
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set clocks_sram 1
+        }
+      }
+    }
+    if {$clocks_sram} {
+      set master_gate $inst
+      continue
+    }
+    lappend always_on $inst
+    if {[string match sg13g2_*lgcp_1 [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend always_on [$load getInst]
+        }
+      }
+    }
+  }
+  if {$master_gate eq "NULL"} {
+    error "no clock gate on the core_clk pad net clocks the SRAMs"
+  }
+  set enable_driver [[[$master_gate findITerm GATE] getNet] getFirstOutput]
+  if {$enable_driver ne "NULL"} {
+    lappend always_on [$enable_driver getInst]
+  }
+  set pad_box [$clock_pad getBBox]
+  lassign [ord::get_core_area] core_left core_bottom core_right core_top
+  set head_x [expr {([ord::dbu_to_microns [$pad_box xMin]] + [ord::dbu_to_microns [$pad_box xMax]]) / 2}]
+  set head_y [expr {$core_top - 8.0}]
+  $master_gate setLocation [ord::microns_to_dbu $head_x] [ord::microns_to_dbu $head_y]
+  set index 0
+  foreach inst $always_on {
+    # Two columns below the gate, six rows apart from the trunk's first buffer.
+    set x [expr {$head_x + ($index % 2 == 0 ? -12.0 : 6.0)}]
+    set y [expr {$head_y - 4.0 * (1 + $index / 2)}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    incr index
+  }
+  puts [format "master gate %s and %d always-on cells moved to the trunk head at (%.1f, %.1f)" \
+    [$master_gate getName] [llength $always_on] $head_x $head_y]
+
   # SCAN CHAINS
   source $flow_dir/scan_stitch.tcl
 
@@ -77,6 +149,7 @@ if {$step eq "global"} {
     }
   }
   puts "$read_registers SRAM read registers moved to their pins"
+
   estimate_parasitics -placement
 
   # SRAM INPUTS

@@ -18,6 +18,9 @@ if {[info exists ::env(CLOCK_MODE)]} {
 set corner slow
 set max_insertion 3.5
 set max_skew 0.6
+# Every SRAM clock pin leads the registers' mean by macro_lead (clock_balance.tcl)
+# within this much (doc/plan.rst, section Clock shutdown between frames).
+set max_lead_error 0.1
 set clock_names {core_clk pix_clk ring_clk}
 
 set failures 0
@@ -136,10 +139,15 @@ foreach name $clock_names {
 
   set spread_low $low
   set spread_high $high
+  set lead_misses {}
   foreach entry [lsort -index 2 -real $macros($name)] {
     lassign $entry pin macro_late macro_middle
+    set lead [expr {$mean - $macro_middle}]
     puts [format "    macro %-40s late %.3f  mid %.3f  lead on the register mean %.3f (planned %.2f)" \
-      $pin $macro_late $macro_middle [expr {$mean - $macro_middle}] $::macro_lead]
+      $pin $macro_late $macro_middle $lead $::macro_lead]
+    if {abs($lead - $::macro_lead) > $max_lead_error} {
+      lappend lead_misses [format "%s %.3f" $pin $lead]
+    }
     set insertion [expr {max($insertion, $macro_middle - $board)}]
     set spread_low [expr {min($spread_low, $macro_middle)}]
     set spread_high [expr {max($spread_high, $macro_middle)}]
@@ -158,6 +166,12 @@ foreach name $clock_names {
     fail [format "%s register skew %.3f ns over %.1f" $label $skew $max_skew]
   }
   if {[llength $macros($name)] > 0} {
+    if {[llength $lead_misses] == 0} {
+      pass [format "%s SRAM clock leads within %.1f ns of the planned %.2f ns" $label $max_lead_error $::macro_lead]
+    } else {
+      fail [format "%s SRAM clock leads off the planned %.2f ns by more than %.1f ns: %s" \
+        $label $::macro_lead $max_lead_error [join $lead_misses ", "]]
+    }
     if {$spread <= $max_skew} {
       pass [format "%s skew with macros %.3f ns (limit %.1f)" $label $spread $max_skew]
     } else {

@@ -55,6 +55,7 @@ proc unit_group {name} {
     u_ref_port {return "Reference port"}
     u_tab* - u_ref? - u_band? - u_mem_bist {return "SRAM wrappers and BIST"}
     u_tile_coder {return "Tile coder"}
+    u_clock_sleep {return "Clock shutdown control"}
     u_bit_packer - u_out_port {return "Bit packer and output port"}
     default {return "Register ring, resets and clock multiplexers"}
   }
@@ -108,7 +109,48 @@ proc is_clock_cell {inst} {
   return [expr {[llength $pin] == 1 && [sta::is_clock $pin]}]
 }
 
+# The root tree is parted at the master gate of the clock shutdown, the clock
+# gate on a pad net whose tree reaches SRAM clock pins: above it the pad net
+# feeds the always-on branch and the out_clk branch, which runs to a pad.
+proc below_reaches {inst kind depth} {
+  set net [output_net $inst]
+  if {$net eq "NULL" || $depth > 40} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_supply $iterm]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {($kind eq "pad" && [$master getType] ne "CORE" && ![$master isBlock])
+        || ($kind eq "sram" && [$master isBlock])} {
+      return 1
+    }
+    if {[$master getType] eq "CORE" && [regexp {^sg13g2_(buf_|dlygate|inv_|s?lgcp_)} [$master getName]]
+        && [below_reaches $load $kind [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_master_gate {inst} {
+  if {![info exists ::master_gates]} {
+    set ::master_gates {}
+  }
+  set name [$inst getName]
+  if {![dict exists $::master_gates $name]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+    dict set ::master_gates $name [expr {$driver ne "NULL" && [[$driver getInst] findITerm p2c] ne "NULL"
+      && [below_reaches $inst sram 0]}]
+  }
+  return [dict get $::master_gates $name]
+}
+
 proc subtree_of {inst} {
+  set start $inst
   for {set depth 0} {$depth < 40} {incr depth} {
     set input NULL
     foreach iterm [$inst getITerms] {
@@ -127,15 +169,36 @@ proc subtree_of {inst} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_} $master] && [is_master_gate $inst]} {
+      return "root tree below the master gate"
+    }
     if {[regexp {^sg13g2_(s?lgcp_|mux2_)} $master]} {
       set unit [unit_group [$inst getName]]
       return "below the gates of [expr {$unit eq {} ? {the top level} : $unit}]"
     }
     if {[$inst findITerm p2c] ne "NULL"} {
-      return "root tree"
+      break
     }
   }
-  return "root tree"
+  if {![has_master_gate]} {
+    return "root tree"
+  }
+  if {[below_reaches $start pad 0]} {
+    return "root tree above the master gate, out_clk branch"
+  }
+  return "root tree above the master gate, always-on branch"
+}
+
+proc has_master_gate {} {
+  if {![info exists ::has_master_gate]} {
+    set ::has_master_gate 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] && [is_master_gate $inst]} {
+        set ::has_master_gate 1
+      }
+    }
+  }
+  return $::has_master_gate
 }
 
 # CLASSES
