@@ -891,10 +891,13 @@ The flow builds it as follows (flow/place.tcl, flow/cts.tcl, flow/clock_balance.
   of the clock gates that are built from the registers up, and builds the trunk from the pad's
   position with the gate's output as its net. No trim goes behind the gate.
 - **SRAM leaves.** Each SRAM's two clock pins take a leaf buffer of their own, placed outside the
-  halo in front of the pins, which joins the nodes of its site. After the trim, a pin that still
-  leads the registers' mean by more than 0.05 ns beyond ``macro_lead`` gets a delay cell (about
-  0.2 ns) or a ``sg13g2_buf_1`` (about 0.09 ns) ahead of its leaf, in up to two rounds; the ECO
-  does the same on extracted parasitics in every round, as far as the read paths' setup allows.
+  halo in front of the pins, which joins the nodes of its site. The trim leaves these leaves
+  alone. After it, a pin that leads the registers' mean by more than 0.05 ns beyond
+  ``macro_lead`` gets delay cells (about 0.2 ns each) and ``sg13g2_buf_1`` cells (about 0.09 ns)
+  ahead of its leaf, in up to three rounds, aimed 0.04 ns early because the legalization and
+  repair that follow moved two pins up to 0.05 ns later; the ECO does the same on extracted
+  parasitics in every round, aimed at ``macro_lead`` itself, as far as the read paths' setup
+  allows.
   The ECO's split of slow clock nets leaves an SRAM's pins on their level. The clock report fails
   when any SRAM clock pin is more than 0.1 ns off ``macro_lead``.
 - **Always-on branch.** One ``sg13g2_buf_8`` beside the master gate heads the always-on loads in
@@ -986,6 +989,14 @@ which nothing in this change takes away. Release 1.1 may not exceed release 1.0'
 9.51 and 8.67 mW), so that much has to be found in the tree. The still scene is the bench's run with
 98.0% of tiles skipped, reported beside the static scene's 90.7%. The runs on the final netlist,
 with the split by unit and clock subtree, decide.
+
+At the clock tree step, estimated by the same script on placement parasitics, the first tree with
+the shutdown added 0.30 mW to each busy run, not 0.15: the wake and sleep control itself took
+0.17 mW at full load, and the branches and SRAM leaves the rest. The builder sizes a tree buffer
+by the span that it drives, and one batch of smaller sizes where the load edge allows (section
+Clock tree above) took the clock tree from 3.77 to 3.18 mW at full load. The estimates are then
+17.80, 8.01, 7.17 and 0.29 mW (full load, static, still, idle) against 18.10, 8.21, 7.37 and
+1.89 mW for release 1.0's tree step (runs/shutdown_tree_2.rst).
 
 ``out_clk`` keeps running because the host's capture logic may use it as a free-running clock
 between frames, as with the previous camera's board. The ``out_clk`` pad into 10 pF draws about

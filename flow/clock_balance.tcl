@@ -334,18 +334,20 @@ proc downsize_tree_buffers {estimate} {
 # 0.2 ns and a sg13g2_buf_1 about 0.09 ns at the slow corner (measured on the
 # shutdown tree's first placement), so a pin that leads by more than
 # sram_tolerance beyond macro_lead gets both kinds, at most max_cells of them.
+# The tree step aims bias early, since the legalization and repair after it
+# moved two pins up to 0.05 ns later and only delay can be added afterwards.
 # Returns the number of cells, or -1 if the pin has no leaf of its own.
 set sram_delay_step 0.21
 set sram_buffer_step 0.09
 set sram_buffer_cell sg13g2_buf_1
 set sram_tolerance 0.05
-proc aim_sram_clock {inst mean max_cells} {
+proc aim_sram_clock {inst mean max_cells {bias 0.0}} {
   set iterm [$inst findITerm A_CLK]
   set arrival [clock_arrival [sink_pin $iterm] core_clk]
   if {$arrival eq ""} {
     return 0
   }
-  set excess [expr {$mean - $arrival - $::macro_lead}]
+  set excess [expr {$mean - $arrival - $::macro_lead - $bias}]
   if {$excess <= $::sram_tolerance} {
     return 0
   }
@@ -805,6 +807,12 @@ proc trim_early {net latest {offset 0.0}} {
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
     if {[is_tree_node $inst]} {
+      # An SRAM's own leaf is aimed by aim_sram_clock, in finer steps: the
+      # trim's chains overshot two of them by up to 0.1 ns on the shutdown
+      # tree's second placement.
+      if {[sram_leaf [node_output $inst]]} {
+        continue
+      }
       lassign [sink_window [node_output $inst]] low high
       if {$low eq ""} {
         continue

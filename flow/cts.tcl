@@ -275,17 +275,18 @@ if {$step eq "tree"} {
     }
   }
   # SRAM CLOCK AIM
-  # The trim leaves each SRAM clock pin up to 0.15 ns off its lead on the
-  # registers' mean; small cells ahead of its own leaf take it within 0.05 ns.
+  # The trim leaves the SRAMs' own leaves alone; delay cells and small
+  # buffers ahead of each leaf take its pins within 0.05 ns of their lead on
+  # the registers' mean, in up to three rounds.
   set balance_clock core_clk
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     clock_parasitics
     sta::worst_slack_cmd max
     set mean [register_mean core_clk]
     set inserted 0
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] isBlock]} {
-        incr inserted [expr {max(0, [aim_sram_clock $inst $mean 4])}]
+        incr inserted [expr {max(0, [aim_sram_clock $inst $mean 6 0.04])}]
       }
     }
     puts [format "SRAM clock aim round %d: register mean %.3f ns, %d cells" $round $mean $inserted]
