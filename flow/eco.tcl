@@ -175,6 +175,9 @@ proc shift_timing {stage} {
         end {
           dict set figures end,[lindex $line 1],$corner [lindex $line 2]
         }
+        inend {
+          dict set figures inend,[lindex $line 1],$corner [lrange $line 2 3]
+        }
         sinks {
           if {$corner eq "slow"} {
             dict set figures sinks,[lindex $line 1] [lrange $line 2 4]
@@ -215,6 +218,7 @@ array set input_delay {sg13g2_dlygate4sd1_1,slow 0.20 sg13g2_dlygate4sd1_1,fast 
   sg13g2_dlygate4sd3_1,slow 0.50 sg13g2_dlygate4sd3_1,fast 0.22}
 set input_delay_count 0
 proc delay_tester_inputs {figures} {
+  array unset ::tester_added
   set added 0
   foreach port [get_ports {pix_data[*] pix_line_valid pix_frame_valid ring_sel ring_in rst_n scan_in[*] scan_en}] {
     set name [get_full_name $port]
@@ -250,6 +254,9 @@ proc delay_tester_inputs {figures} {
     if {$cells == 0} {
       continue
     }
+    foreach corner {slow fast} {
+      set ::tester_added($name,$corner) [expr {$cells * $::input_delay($cell,$corner)}]
+    }
     set pad [input_pad $name]
     set pad_net [[$pad findITerm p2c] getNet]
     lassign [[$pad findITerm p2c] getAvgXY] found x y
@@ -273,20 +280,40 @@ proc delay_tester_inputs {figures} {
   puts "$added delay cells behind tester inputs"
 }
 
-# REGISTER PATHS IN SHIFT MODE
+# ENDPOINTS IN SHIFT MODE
 # A path between registers that misses hold in shift mode, such as a scan path
 # from a subtree that the test muxes feed early, gets delay cells ahead of its
 # endpoint, as far as that pin's setup slack in func mode, timed in this
 # session, allows. A scan input has none there, since scan_en is held low.
+# So does a path from a tester input, for what the chain that
+# delay_tester_inputs put behind its pad in the same round does not cover:
+# in the first routed run with the clock shutdown, the pixel registers saw
+# core_clk about 0.4 ns later in shift mode than in release 1.0, and the
+# chains behind pix_line_valid and pix_frame_valid ran out of func setup on
+# their long branches into the FIFO with short branches still 0.35 to
+# 0.85 ns short.
 proc delay_shift_endpoints {figures} {
   set needs {}
-  dict for {key slack} $figures {
-    if {![string match end,* $key]} {
+  dict for {key value} $figures {
+    if {[string match end,* $key]} {
+      set slack $value
+      set covered 0.0
+    } elseif {[string match inend,* $key]} {
+      lassign $value slack port
+      set covered 0.0
+    } else {
       continue
     }
     set corner [lindex [split $key ,] end]
     set pin_name [join [lrange [split $key ,] 1 end-1] ,]
-    dict set needs $pin_name $corner [expr {max(0.0, $::shift_hold_margin - $slack)}]
+    if {[string match inend,* $key] && [info exists ::tester_added($port,$corner)]} {
+      set covered $::tester_added($port,$corner)
+    }
+    set pin_need [expr {max(0.0, $::shift_hold_margin - $slack - $covered)}]
+    if {[dict exists $needs $pin_name $corner]} {
+      set pin_need [expr {max($pin_need, [dict get $needs $pin_name $corner])}]
+    }
+    dict set needs $pin_name $corner $pin_need
   }
   set added 0
   dict for {pin_name corner_needs} $needs {

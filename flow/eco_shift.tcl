@@ -5,6 +5,8 @@
 #   port NAME SLACK          worst hold or removal slack from a tester input
 #   end PIN SLACK            a hold or removal endpoint below 0.06 ns on a
 #                            path from a register
+#   inend PIN SLACK PORT     a hold or removal endpoint below 0.06 ns on a
+#                            path from a tester input
 #   worst SETUP HOLD COUNT   worst setup and hold or removal slack, and the
 #                            number of hold or removal endpoints below zero
 #   sinks GROUP LOW MEAN HIGH  clock arrivals of the registers below each test
@@ -41,15 +43,19 @@ foreach port [get_ports {pix_data[*] pix_line_valid pix_frame_valid ring_sel rin
   puts $channel [format "port %s %.4f" [get_full_name $port] [get_property [lindex $paths 0] slack]]
 }
 
-# REGISTER-TO-REGISTER HOLD
+# ENDPOINT HOLD
 # Hold or removal endpoints within 0.06 ns of a miss on paths that start at a
-# register, such as scan paths between subtrees that the test muxes feed.
+# register, such as scan paths between subtrees that the test muxes feed, and
+# on paths from a tester input, whose chain behind the pad may have no func
+# setup left for the short branches.
 foreach path_end [find_timing_paths -path_delay min -slack_max 0.06 -group_path_count 1000 -endpoint_path_count 1] {
   set start [get_property $path_end startpoint]
+  set endpoint [get_full_name [get_property $path_end endpoint]]
   if {[$start is_top_level_port]} {
-    continue
+    puts $channel [format "inend %s %.4f %s" $endpoint [get_property $path_end slack] [get_full_name $start]]
+  } else {
+    puts $channel [format "end %s %.4f" $endpoint [get_property $path_end slack]]
   }
-  puts $channel [format "end %s %.4f" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
 
 # WORST SLACK
