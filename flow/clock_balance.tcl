@@ -209,6 +209,14 @@ proc delay_early_nodes {net latest {offset 0.0}} {
     if {[sram_leaf $below]} {
       continue
     }
+    # A buffer that the ECO's split made in this round has no extracted wire
+    # yet, so its subtree looks early: in the first routed run with the clock
+    # shutdown a delay cell went ahead of such a copy, and once routed the
+    # register below it (u_band_buffer.dp_busy) arrived 0.12 ns after every
+    # other and set the insertion at 3.490 ns.
+    if {[info exists ::fresh_clock_nodes] && [[$iterm getInst] getName] in $::fresh_clock_nodes} {
+      continue
+    }
     lassign [sink_window $below] low high
     if {$low eq ""} {
       continue

@@ -416,6 +416,11 @@ proc balance_sram_clocks {} {
   puts "$inserted cells ahead of SRAM clock pins"
 }
 
+# Buffers that the split creates have no extracted wire until the round is
+# routed, so the balance of the same round leaves them out
+# (fresh_clock_nodes, read by delay_early_nodes).
+set fresh_clock_nodes {}
+
 # CLOCK NET SPAN
 # A clock net whose wire gives a sink a slow edge even from the largest
 # buffer spans too far. Its sinks are parted in two, and the
@@ -558,6 +563,7 @@ proc split_slow_clock_nets {limit} {
     # driver's side, and its own wire still crosses it.
     lassign [legal_point $far_x $far_y] far_x far_y
     set clone_name eco_clock_split_[incr ::clone_count]
+    lappend ::fresh_clock_nodes $clone_name
     if {!$copy} {
       # A level of its own for the far half, which the balance that follows
       # counts with the rest.
