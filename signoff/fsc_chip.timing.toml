@@ -57,8 +57,8 @@ reason = "each output pad drives the board's 10 pF, above its Liberty limit at e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pix_input.write_gray"]
-reason = "Gray write pointer of the pixel FIFO, which changes in one bit per write"
+from = ["u_core.u_pix_input.write_gray", "u_core.u_pix_input.write_pointer[3]"]
+reason = "Gray write pointer of the pixel FIFO, which changes in one bit per write; its top bit equals the binary pointer's top bit, and synthesis keeps the one register write_pointer[3] for both"
 
 [[crossing]]
 scheme = "qualified"
