@@ -240,7 +240,10 @@ second bench, ``sleep_tb`` (tb/sleep/sleep_tb.sv), which sign-off runs beside th
      - The leaf drivers of ``u_band1`` and ``u_ref1`` are corrected in the tree script, the own
        clock-targets check fails when an SRAM clock pin is more than 0.1 ns off its planned lead, and
        the ECO's ceiling is stated as an aim for the balance, not a limit.
-     - the release run of the change, not yet made
+     - development run shutdown_flow_1 (runs/shutdown_flow_1.rst): insertion 3.490 ns, set by one
+       register that the ECO's balance delayed behind a fresh copy of a leaf driver, and two SRAM
+       pins 0.10 to 0.13 ns behind their lead; both fixed in the ECO and the tree step since, and the
+       release run of the change not yet made
    * - S-6 BIST pending with a stopped pixel clock
      - The host starts BIST while the readout has stopped ``pix_clk``. The pixel input never
        acknowledges, BIST never starts and the tree never stops. Release 1.0 behaves the same, with
@@ -269,10 +272,13 @@ second bench, ``sleep_tb`` (tb/sleep/sleep_tb.sv), which sign-off runs beside th
        release 1.0's.
      - minor
      - The estimate is corrected, and the saving has to be found in the tree.
-     - the workload, static and still runs on the final netlist, not yet made
+     - development run shutdown_flow_1: 0.30 mW more than the plan's estimate at the tree step,
+       found in smaller tree buffers; on its final netlist 19.60, 9.31 and 8.47 mW against 20.10,
+       9.51 and 8.67 mW (runs/shutdown_tree_2.rst, runs/shutdown_flow_1.rst); the release run not yet
+       made
    * - S-10 Idle estimate
      - The first draft named only what keeps switching and left 0.33 mW of release 1.0's idle
        figure unaccounted.
      - minor
      - The estimate now takes every part of the idle column, with an upper bound of 0.76 mW.
-     - the idle run on the final netlist, not yet made
+     - development run shutdown_flow_1: 0.39 mW on its final netlist; the release run not yet made

@@ -373,10 +373,13 @@ release GDS in a run of its own (runs/drc_extra_8.txt).
      - flow_8
      - Effect on the board or tester
    * - Clock shutdown between frames (next release)
-     - RTL and its bench on main, layout not built; ``out_clk`` keeps running, so the host sees no
-       change at the pins, but the forwarded clock's branch moves ahead of the master gate
-     - the board setup and hold of ``out_data`` against ``out_clk`` at 10 pF are given again from
-       the first layout with the change; until then the figures of flow_8 stand for release 1.0 only
+     - RTL, its bench and the tree script on main; one development layout (shutdown_flow_1, not
+       signed off, runs/shutdown_flow_1.rst). ``out_clk`` keeps running, so the host sees no change at
+       the pins, but the forwarded clock takes a branch of its own ahead of the master gate, whose
+       pad input now leads the output registers by 1.314 ns (flow_8: 1.036 ns)
+     - in that layout the coded output's board setup at 10 pF is +3.672 ns (slow) and its board hold
+       +0.087 ns (fast), against +4.057 and +0.029 ns in flow_8; the figures of the release run of
+       the change replace these, and until then the table above stands for release 1.0 only
    * - Final netlist against the RTL (sign-off's rtl check)
      - open inside the full sign-off run (550 of 6,078 registers reported, through registers that
        synthesis merges); the same check run alone on the same netlist proves every register

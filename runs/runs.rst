@@ -177,3 +177,19 @@ reached global or detailed routing.
      -
      -
      -
+   * - shutdown_tree_2
+     - clock tree step and global route with the shutdown's tree script (trials A to C); estimated standard-cell power at the tree step 17.80/8.01/7.17/0.29 mW (full, static, still, idle) against 18.10/8.21/7.37/1.89 mW for release 1.0's tree step
+     - +0.02 (global route, trial B)
+     - 0.00
+     - +0.05
+     - 0
+     - 
+     - 
+   * - shutdown_flow_1
+     - development run to GDS and views with the shutdown (not a release run); power 19.60/9.31/8.47/0.39 mW; shift hold -0.752 ns at ``pix_frame_valid``, insertion 3.490 ns, two SRAM leads and two slews missed
+     - +0.312 (ECO, extracted)
+     - 
+     - +0.056 (func); -0.752 (shift)
+     - 0
+     - 0 router violations
+     - 

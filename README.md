@@ -54,14 +54,20 @@ report, a review finding or a failing test, named in its commit message. Since t
 commit 1478d71 sets six predictors (the size target) and commit 02a6b7b quiets the correction's
 read pipeline, the drift settings and the skip flags (the static-scene power target).
 
-**Towards release 1.1.** Main now holds a power recovery that stops the whole `core_clk` tree
-between frames behind one master gate (doc/plan.rst, section Clock shutdown between frames): the
-wake and sleep control `clock_sleep`, the pixel input's and register ring's wake outputs, the
-second bench `sleep_tb` for the shutdown's races and resets, and the documents. The release bench
-is unchanged and passes on this RTL (runs/shutdown_rtl_1.rst). The layout has not been built with it yet: the tree script
-does not place the master gate or build the always-on and `out_clk` branches, and `make signoff`
-has not been run on main since. Every figure in the table below is release 1.0's design (runs
-flow_8 and flow_9), and release 1.0 rebuilds from its own commit.
+**Towards release 1.1.** Main holds a power recovery that stops the whole `core_clk` tree between
+frames behind one master gate (doc/plan.rst, section Clock shutdown between frames): the wake and
+sleep control `clock_sleep`, the pixel input's and register ring's wake outputs, the second bench
+`sleep_tb` for the shutdown's races and resets, the tree script that places the master gate at
+the trunk head and builds the always-on and `out_clk` branches and an own leaf for each SRAM, and
+the documents. The release bench is unchanged and passes on this RTL (runs/shutdown_rtl_1.rst). One
+development run of the whole layout, shutdown_flow_1 (runs/shutdown_flow_1.rst, built stage by
+stage beside other work, not a release run), gave standard-cell power of 19.60 mW at full load,
+9.31 mW in the static scene, 8.47 mW in the still scene and 0.39 mW idle (release 1.0: 20.10, 9.51,
+8.67 and 2.69 mW), but missed shift-mode hold at `pix_frame_valid` and `pix_line_valid`, two SRAM
+clock leads and two slew limits, and its insertion delay came to 3.490 ns against 3.5 ns. Fixes
+for the hold, the leads, the insertion and an unlisted crossing are on main; the slew misses, on one
+long net, are left to the ECO's rounds, and no run has yet checked all of it together. Release 1.1 is therefore not named, and every figure in the table below is release
+1.0's design (runs flow_8 and flow_9); release 1.0 rebuilds from its own commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
