@@ -316,7 +316,8 @@ macros, ir, gatesim, mutants, lvs, drc, goals), four failed and one stayed open:
 - record: the recorded figures of release 1.0 (hold slack, excepted endpoints, wire length) no longer
   match; they are the release run's to renew.
 - rtl (open, the ``tool:`` row): 549 of 6,105 registers reported as differing inside the full run,
-  as in flow_5 to flow_9; ``make rtl-alone`` had not run when this record was written.
+  as in flow_5 to flow_9; ``make rtl-alone``, the same check alone on this database, passed every
+  register in 157 s.
 
 Sign-off's figures for this database: whole-chip power 65.66 mW at full load (flow_8: 65.72 mW;
 the standard cells, macros and pads together), insertion and skew within their limits (clocks
