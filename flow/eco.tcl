@@ -426,8 +426,8 @@ set fresh_clock_nodes {}
 # buffer spans too far. Its sinks are parted in two, and the
 # half farther from the driver gets a copy of the driver of its own, fed from
 # the same net, so that both halves keep the same number of levels. Where the
-# driver is a gate, a mux or a delay cell, or is fed by one or by a full
-# net, the far half gets a buffer of its own below the driver instead. A
+# driver is a gate, a mux or a delay cell, or is fed by anything but a
+# buf_16 or by a full net, the far half gets a buffer of its own below the driver instead. A
 # buffer below the largest size is first given the next size.
 set clone_count 0
 # Sign-off's limit is 150 ps at the typical corner. flow_5 left
@@ -437,8 +437,21 @@ set clone_count 0
 set clock_slew_limit 0.16
 set clock_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_buf_8 sg13g2_buf_16}
+# A pin on a net that a pad drives is left out of the split and the count:
+# that net reaches only the heads of the trunk, the always-on branch and the
+# out_clk branch, and its edge at the master gate comes from the wire behind
+# the pad, which no level below it shortens. In shutdown_flow_2 every round
+# put one more buffer in series ahead of the always-on branch for it, 0.39 ns
+# in all, while the master gate's edge stayed as it was. Sign-off's clocks
+# check judges that pin as every other.
+proc driven_by_pad {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc slow_clock_pins {limit} {
   set pins {}
+  set pad_pins 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
@@ -454,9 +467,16 @@ proc slow_clock_pins {limit} {
       }
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $limit} {
+        if {[driven_by_pad [$iterm getNet]]} {
+          incr pad_pins
+          continue
+        }
         lappend pins $iterm
       }
     }
+  }
+  if {$pad_pins > 0} {
+    puts "$pad_pins clock pins with an edge over $limit ns on a pad's net, left to sign-off's clocks check"
   }
   return $pins
 }
@@ -519,8 +539,12 @@ proc split_slow_clock_nets {limit} {
     if {[string match sg13g2_buf_* [$master getName]]} {
       set input_net [[$driver_inst findITerm A] getNet]
       set feeder [$input_net getFirstOutput]
+      # A copy also adds its input and wire to the net above, and so delays
+      # every subtree of that net: in shutdown_flow_2 copies of
+      # clock_tree_1311 on the net of a buf_8 high in the trunk delayed most
+      # of the registers by 0.1 ns a round. Only a buf_16 feeds a copy.
       set copy [expr {$feeder ne "NULL" && [llength [$input_net getITerms]] <= 8
-        && [regexp {^sg13g2_buf_(8|16)$} [[[$feeder getInst] getMaster] getName]]}]
+        && [[[$feeder getInst] getMaster] getName] eq "sg13g2_buf_16"}]
     }
     set items {}
     foreach iterm [$net getITerms] {
