@@ -581,6 +581,27 @@ proc split_slow_clock_nets {limit} {
       set far_x $first_x
       set far_y $first_y
     }
+    # Without a copy, the far half's buffer is a level of its own, so it takes
+    # only the registers of that half: below it a tree node would delay its
+    # whole subtree. In the first ECO trial on shutdown_flow_2's routed
+    # database, round 1 put three subtrees of clock_tree_1311's net below a
+    # new buffer and round 2 put that buffer below another one; the 1,212
+    # registers below, u_reg_ring and u_correction among them, came 0.12 ns
+    # later in round 2, and the latest of them set the insertion.
+    if {!$copy} {
+      set leaves {}
+      foreach item $far {
+        if {![is_tree_node [[lindex $item 0] getInst]]} {
+          lappend leaves $item
+        }
+      }
+      if {[llength $leaves] == 0} {
+        puts "$name: its far half holds only tree nodes, left as it is"
+        continue
+      }
+      set far $leaves
+      lassign [group_centre $far] far_x far_y
+    }
     # The copy goes to the centre of the far half. The slow edges of flow_5
     # were on leaf nets whose sinks lie on both sides of an SRAM, with the
     # driver on one side: a copy halfway lands beside the macro on the
