@@ -193,3 +193,19 @@ reached global or detailed routing.
      - 0
      - 0 router violations
      - 
+   * - shutdown_flow_2
+     - development ``make signoff`` of commit 882f287 (not a release run): 28 sign-off checks passed, record failed, rtl open; power 19.70/9.41/8.57/0.39 mW; clock targets missed (insertion 3.561 ns, skew 0.636 ns, four SRAM leads); ECO trials from its routed database
+     - +0.331 (sign-off)
+     - 
+     - +0.051 (func); +0.051 (shift, ECO)
+     - 0
+     - 0 router violations, DRC clean
+     - 738,410
+   * - rtl_check_shutdown
+     - sign-off's rtl check in partial runs on shutdown_flow_1's database: passed alone, with the logic group, under load, and with the function and logic groups (1,469 s)
+     -
+     -
+     -
+     -
+     -
+     -

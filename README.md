@@ -43,7 +43,12 @@ then tested whether the check fails only when the machine is shared: one `make s
 fresh clone of commit 053d41b (release 1.0's design, with the row and `make rtl-alone` taken out),
 with the machine to itself from start to end, ended in SIGNOFF FAIL on the same 550 registers after
 3,163 s, with every other check passed. The check alone on its database passed in 113 s
-(runs/flow_9.rst). The row is back, and `make signoff` runs `make rtl-alone` again. The kit's
+(runs/flow_9.rst). The row is back, and `make signoff` runs `make rtl-alone` again. On the
+shutdown's database the check passed in partial runs beside the logic group (135 s) and beside
+the function and logic groups (1,469 s, at ABC's low conflict limit, without the second reading),
+so its verdict follows what else the same run does (runs/rtl_check_shutdown.rst). No release
+1.0.1 was named, since flow_9, the run that was to be release 1.0's sign-off of record, did not
+end in SIGNOFF PASS. The kit's
 DRC deck with its extra rules, which sign-off leaves out above 10,000 cells, passed on the release
 GDS in a run of its own (runs/drc_extra_8.txt). runs/flow_8.rst gives the run, its figures and
 what did not run; every flow_9 figure equals flow_8's.
@@ -59,15 +64,22 @@ frames behind one master gate (doc/plan.rst, section Clock shutdown between fram
 sleep control `clock_sleep`, the pixel input's and register ring's wake outputs, the second bench
 `sleep_tb` for the shutdown's races and resets, the tree script that places the master gate at
 the trunk head and builds the always-on and `out_clk` branches and an own leaf for each SRAM, and
-the documents. The release bench is unchanged and passes on this RTL (runs/shutdown_rtl_1.rst). One
-development run of the whole layout, shutdown_flow_1 (runs/shutdown_flow_1.rst, built stage by
-stage beside other work, not a release run), gave standard-cell power of 19.60 mW at full load,
-9.31 mW in the static scene, 8.47 mW in the still scene and 0.39 mW idle (release 1.0: 20.10, 9.51,
-8.67 and 2.69 mW), but missed shift-mode hold at `pix_frame_valid` and `pix_line_valid`, two SRAM
-clock leads and two slew limits, and its insertion delay came to 3.490 ns against 3.5 ns. Fixes
-for the hold, the leads, the insertion and an unlisted crossing are on main; the slew misses, on one
-long net, are left to the ECO's rounds, and no run has yet checked all of it together. Release 1.1 is therefore not named, and every figure in the table below is release
-1.0's design (runs flow_8 and flow_9); release 1.0 rebuilds from its own commit.
+the documents. The release bench is unchanged and passes on this RTL (runs/shutdown_rtl_1.rst). Two
+development runs of the whole layout have been made beside other work; neither is a release run.
+shutdown_flow_1 (runs/shutdown_flow_1.rst) missed shift-mode hold, two SRAM clock leads and two
+slew limits. shutdown_flow_2 (runs/shutdown_flow_2.rst, one `make signoff` from a fresh clone of
+commit 882f287) passed 28 sign-off checks, DRC, LVS, timing in every mode and corner, electrical
+and clocks among them, with the `rtl` row open as before and the record failing on release 1.0's
+figures; its standard-cell power was 19.70 mW at full load, 9.41 mW in the static scene, 8.57 mW in
+the still scene and 0.39 mW idle (release 1.0: 20.10, 9.51, 8.67 and 2.69 mW), 0.67 mW on average
+at 60 Hz against 2.94 mW. It missed the clock targets of the specification: the ECO's edits of
+slow clock edges took `core_clk` insertion from 3.333 ns on the routed tree to 3.561 ns and the
+skew to 0.636 ns, against 3.5 and 0.6 ns, and left four SRAM clock pins more than 0.1 ns behind
+their lead. The ECO is mended since (the split leaves the pad's net alone, copies only from the
+largest buffer, and moves only registers below a new level); trials from that run's routed
+database are in the same record, and one SRAM lead (`u_band1`) is still open there. Release 1.1 is
+therefore not named, and every figure in the table below is release 1.0's design (runs flow_8 and
+flow_9); release 1.0 rebuilds from its own commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
