@@ -8,6 +8,13 @@ so no figure here is signed off. It is the first run of the tree step of trial C
 (runs/shutdown_tree_2.rst) with the ECO of commits 466b858 and 78f2707 and the crossing entry of
 commit 695ab24, all from placement to the filled GDS in one build.
 
+.. image:: layout_shutdown_2.png
+   :width: 420
+
+The picture shows this run's final database (``6_final.odb``, commit 882f287) drawn by
+scripts/layout_picture: the four north table macros, the south row of the fourth table bank and
+the three reference banks, the two band SRAMs in the middle, cell density and wires.
+
 Stages
 ------
 
