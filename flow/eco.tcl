@@ -383,6 +383,80 @@ proc balance_test_muxes {figures} {
   }
 }
 
+# An SRAM pin that arrives more than sram_tolerance later than its lead gets
+# back aim cells that the tree step put ahead of its leaf
+# (balance_*, one load each), the one nearest the leaf first, as long as each
+# cell's delay leaves the pin no earlier than the lead allows. The tree step
+# aims on placement estimates: in shutdown_flow_2 it put a buf_1 behind two
+# delay cells ahead of u_band1's leaf, which left that pin 0.12 ns behind its
+# lead once routed, and the balance below only adds delay. This runs in the
+# first round before the incremental global route starts, on the routed
+# database's extracted arrivals: inside the incremental window the removal
+# stopped on GRT-0703 in a trial. An SRAM that lost cells is not aimed again
+# in that round, whose later arrivals are estimates.
+proc take_out_sram_aim {inst mean} {
+  set iterm [$inst findITerm A_CLK]
+  set arrival [clock_arrival [sink_pin $iterm] core_clk]
+  if {$arrival eq "" || ![sram_leaf [$iterm getNet]]} {
+    return 0
+  }
+  set late [expr {$::macro_lead - ($mean - $arrival)}]
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  set removed 0
+  while {$late > $::sram_tolerance} {
+    set net [[$leaf findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set name [$cell getName]
+    set loads [lsearch -all [lmap load [$net getITerms] {$load isInputSignal}] 1]
+    if {![string match balance_* $name] || [llength $loads] != 1} {
+      break
+    }
+    set out_arrival [clock_arrival [get_pins $name/X] core_clk]
+    set in_arrival [clock_arrival [get_pins $name/A] core_clk]
+    if {$out_arrival eq "" || $in_arrival eq ""} {
+      break
+    }
+    set delay [expr {$out_arrival - $in_arrival}]
+    if {$delay > $late + $::sram_tolerance} {
+      break
+    }
+    set cells [get_cells $name]
+    if {[llength $cells] != 1} {
+      break
+    }
+    remove_buffers $cells
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      puts "$name: not removed"
+      break
+    }
+    incr removed
+    set late [expr {$late - $delay}]
+    puts [format "%s: %s (%.3f ns) taken out ahead of its leaf, %.3f ns behind its lead before" \
+      [$inst getName] $name $delay [expr {$late + $delay}]]
+  }
+  return $removed
+}
+
+set sram_taken_out {}
+proc take_out_sram_aims {} {
+  set mean [register_mean core_clk]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [take_out_sram_aim $inst $mean] > 0} {
+      lappend ::sram_taken_out [$inst getName]
+      incr removed
+    }
+  }
+  puts "$removed SRAM clock pins late on their lead with aim cells taken out"
+}
+
 # SRAM CLOCK LEAD
 # Each SRAM clock pin is aimed macro_lead ahead of the registers' mean
 # arrival (doc/plan.rst, section Clock distribution). A pin that leads by
@@ -394,7 +468,7 @@ proc balance_sram_clocks {} {
   set mean [register_mean core_clk]
   set inserted 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [$inst getName] in $::sram_taken_out} {
       continue
     }
     set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1]
@@ -414,6 +488,7 @@ proc balance_sram_clocks {} {
     incr inserted $cells
   }
   puts "$inserted cells ahead of SRAM clock pins"
+  set ::sram_taken_out {}
 }
 
 # Buffers that the split creates have no extracted wire until the round is
@@ -780,6 +855,7 @@ for {set round 1} {$round <= 4} {incr round} {
   # router's update.
   if {$round == 1} {
     trim_late_branches
+    take_out_sram_aims
   }
   remove_fillers
   global_route -start_incremental

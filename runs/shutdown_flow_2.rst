@@ -224,12 +224,21 @@ own. Every stage before the ECO is unchanged by them, so a fresh build repeats t
   incremental global route fails, as the ECO's own comment on late branches says of the same
   removal. Taking cells out must come before the incremental route starts, where only round 1's
   routed arrivals are known.
+- **Trial 4** (commit after 2bc992b that adds ``take_out_sram_aims``): as trial 2, and in round 1,
+  before the incremental global route, an SRAM pin more than 0.05 ns behind its lead on the routed
+  database's extracted arrivals gets back the aim cells ahead of its leaf; it took ``balance_25``
+  (0.134 ns) out ahead of ``u_band1``'s leaf, which had been 0.121 ns behind. After round 1: func
+  setup +0.435 ns, hold +0.027 ns, shift hold -0.225 ns, 17 electrical pins; register mean
+  3.290 ns, latest 3.551 ns (insertion 3.293 ns), register skew 0.493 ns, 0.511 ns with the SRAM
+  pins, every SRAM lead 0.156 to 0.250 ns. Trial 2's round 3 gave setup +0.386 ns, hold +0.093 ns,
+  shift hold +0.057 ns and 7 electrical pins. The later rounds of trial 4 had not ended when this
+  record was written.
 
 Open
 ----
 
-- ``u_band1``'s clock lead (0.083 ns against 0.20 ± 0.1 ns after trial 2's round 2).
-- The ECO's electrical misses rose to 17 pins in trial 2's round 2; rounds 3 and 4 repair them in
-  earlier runs, but this is not yet seen for this ECO.
+- The whole of trial 4: its rounds 2 to 4, and the clock targets on its final database.
+- The ECO's electrical misses: 17 pins after trial 2's round 2 and 7 after its round 3, and 17
+  after trial 4's round 1; whether the last round repairs all of them is not yet seen for this ECO.
 - The record of sign-off figures (``runs/signoff.csv``) is renewed from the design that the
   release run builds, once the ECO is settled.

@@ -77,7 +77,9 @@ slow clock edges took `core_clk` insertion from 3.333 ns on the routed tree to 3
 skew to 0.636 ns, against 3.5 and 0.6 ns, and left four SRAM clock pins more than 0.1 ns behind
 their lead. The ECO is mended since (the split leaves the pad's net alone, copies only from the
 largest buffer, and moves only registers below a new level); trials from that run's routed
-database are in the same record, and one SRAM lead (`u_band1`) is still open there. Release 1.1 is
+database are in the same record; in the latest, the ECO also takes aim cells out ahead of a late
+SRAM leaf, and after its first round every clock target is met (insertion 3.293 ns, skew 0.511 ns
+with the SRAM pins, every SRAM lead within 0.1 ns of 0.2 ns), its later rounds not yet seen. Release 1.1 is
 therefore not named, and every figure in the table below is release 1.0's design (runs flow_8 and
 flow_9); release 1.0 rebuilds from its own commit.
 
