@@ -224,7 +224,7 @@ own. Every stage before the ECO is unchanged by them, so a fresh build repeats t
   incremental global route fails, as the ECO's own comment on late branches says of the same
   removal. Taking cells out must come before the incremental route starts, where only round 1's
   routed arrivals are known.
-- **Trial 4** (commit after 2bc992b that adds ``take_out_sram_aims``): as trial 2, and in round 1,
+- **Trial 4** (commit 0b10599): as trial 2, and in round 1,
   before the incremental global route, an SRAM pin more than 0.05 ns behind its lead on the routed
   database's extracted arrivals gets back the aim cells ahead of its leaf; it took ``balance_25``
   (0.134 ns) out ahead of ``u_band1``'s leaf, which had been 0.121 ns behind. After round 1: func
