@@ -31,8 +31,8 @@ puts "srams: [llength $srams]"
 foreach {run saif} $::env(POWER_RUNS) {
   read_saif -scope $scope $saif
   report_activity_annotation > $output_dir/$run.annotation.txt
-  report_power -format json > $output_dir/$run.power.json
-  report_power -instances $srams -format json > $output_dir/$run.sram.json
+  report_power -format json -digits 8 > $output_dir/$run.power.json
+  report_power -instances $srams -format json -digits 8 > $output_dir/$run.sram.json
   puts "power: $run done"
 }
 
@@ -41,7 +41,7 @@ foreach {run saif} $::env(POWER_RUNS) {
 if {[info exists ::env(POWER_IR_SAIF)] && $::env(POWER_IR_SAIF) ne ""} {
   read_saif -scope $scope $::env(POWER_IR_SAIF)
   report_activity_annotation > $output_dir/bist.annotation.txt
-  report_power -format json > $output_dir/bist.power.json
+  report_power -format json -digits 8 > $output_dir/bist.power.json
   foreach net {VDD VSS} {
     puts "ir: $net"
     analyze_power_grid -net $net -voltage_file $output_dir/bist.$net.voltage.csv
