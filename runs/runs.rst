@@ -209,3 +209,11 @@ reached global or detailed routing.
      -
      -
      -
+   * - shutdown_flow_3
+     - development build of commit e715f57 from the RTL to GDS and views, then the sign-off command with ``--record`` (not a release run): SIGNOFF OPEN, 28 checks passed, rtl open under its ``tool:`` row, ``make rtl-alone`` passed; every clock target met; power 19.64/9.36/8.47/0.37 mW; release 1.0 rebuilt beside it and read with eight digits: 20.12/9.55/8.63/2.75 mW
+     - +0.241 (sign-off)
+     - 
+     - +0.091 (func); +0.048 (coded output); +0.062 (shift)
+     - 0
+     - 0 router violations, DRC clean
+     - 736,581

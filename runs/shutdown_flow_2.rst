@@ -1,5 +1,5 @@
 Second routed layout with the clock shutdown (development run shutdown_flow_2)
-============================================================================
+==============================================================================
 
 One ``make signoff THREADS=8`` from a fresh clone of commit 882f287 with an empty ``HOME``, started
 at 11:39 on 2026-12-26. It is a development run, not a release run: partial sign-off runs,
@@ -237,8 +237,11 @@ own. Every stage before the ECO is unchanged by them, so a fresh build repeats t
 Open
 ----
 
-- The whole of trial 4: its rounds 2 to 4, and the clock targets on its final database.
+- The whole of trial 4: its rounds 2 to 4, and the clock targets on its final database. Seen
+  since in shutdown_flow_3 (runs/shutdown_flow_3.rst), a build of trial 4's commit from the RTL
+  whose round 1 equals trial 4's: round 3 kept, every clock target met.
 - The ECO's electrical misses: 17 pins after trial 2's round 2 and 7 after its round 3, and 17
   after trial 4's round 1; whether the last round repairs all of them is not yet seen for this ECO.
+  In shutdown_flow_3 the kept round counts 7, all clock pins over the ECO's own 0.16 ns edge bar.
 - The record of sign-off figures (``runs/signoff.csv``) is renewed from the design that the
-  release run builds, once the ECO is settled.
+  release run builds, once the ECO is settled (done from shutdown_flow_3).

@@ -63,25 +63,31 @@ read pipeline, the drift settings and the skip flags (the static-scene power tar
 frames behind one master gate (doc/plan.rst, section Clock shutdown between frames): the wake and
 sleep control `clock_sleep`, the pixel input's and register ring's wake outputs, the second bench
 `sleep_tb` for the shutdown's races and resets, the tree script that places the master gate at
-the trunk head and builds the always-on and `out_clk` branches and an own leaf for each SRAM, and
-the documents. The release bench is unchanged and passes on this RTL (runs/shutdown_rtl_1.rst). Two
-development runs of the whole layout have been made beside other work; neither is a release run.
-shutdown_flow_1 (runs/shutdown_flow_1.rst) missed shift-mode hold, two SRAM clock leads and two
-slew limits. shutdown_flow_2 (runs/shutdown_flow_2.rst, one `make signoff` from a fresh clone of
-commit 882f287) passed 28 sign-off checks, DRC, LVS, timing in every mode and corner, electrical
-and clocks among them, with the `rtl` row open as before and the record failing on release 1.0's
-figures; its standard-cell power was 19.70 mW at full load, 9.41 mW in the static scene, 8.57 mW in
-the still scene and 0.39 mW idle (release 1.0: 20.10, 9.51, 8.67 and 2.69 mW), 0.67 mW on average
-at 60 Hz against 2.94 mW. It missed the clock targets of the specification: the ECO's edits of
-slow clock edges took `core_clk` insertion from 3.333 ns on the routed tree to 3.561 ns and the
-skew to 0.636 ns, against 3.5 and 0.6 ns, and left four SRAM clock pins more than 0.1 ns behind
-their lead. The ECO is mended since (the split leaves the pad's net alone, copies only from the
-largest buffer, and moves only registers below a new level); trials from that run's routed
-database are in the same record; in the latest, the ECO also takes aim cells out ahead of a late
-SRAM leaf, and after its first round every clock target is met (insertion 3.293 ns, skew 0.511 ns
-with the SRAM pins, every SRAM lead within 0.1 ns of 0.2 ns), its later rounds not yet seen. Release 1.1 is
-therefore not named, and every figure in the table below is release 1.0's design (runs flow_8 and
-flow_9); release 1.0 rebuilds from its own commit.
+the trunk head and builds the always-on and `out_clk` branches and an own leaf for each SRAM, the
+ECO that keeps the tree's levels, and the documents. The release bench is unchanged and passes on
+this RTL (runs/shutdown_rtl_1.rst). Three development runs of the whole layout have been made
+beside other work; none is a release run. shutdown_flow_1 missed shift-mode hold, two SRAM clock
+leads and two slew limits, and shutdown_flow_2 missed insertion and skew after its ECO
+(runs/shutdown_flow_1.rst, runs/shutdown_flow_2.rst). shutdown_flow_3 (runs/shutdown_flow_3.rst),
+the current design built from the RTL, meets every clock target: `core_clk` insertion 3.297 ns,
+register skew 0.487 ns, 0.491 ns with the SRAM clock pins, every SRAM clock pin 0.137 to 0.225 ns
+ahead of the registers' mean against the planned 0.2 ns. Its standard-cell power is 19.64 mW at full
+load, 9.36 mW in the static scene, 8.47 mW in the still scene and 0.37 mW idle, 0.65 mW on average
+at 60 Hz (runs/power_split_shutdown_3.rst splits it by unit and clock subtree). Its sign-off run
+ended in SIGNOFF OPEN: 28 checks passed and only the `rtl` check is open, under its `tool:` row as
+in release 1.0; `make rtl-alone` and every own check passed.
+The record of sign-off figures (`runs/signoff.csv`) was renewed from that run. Release 1.1 is
+named only from its own release run, one `make signoff` from a clean checkout with the machine to
+itself, which has not yet been made; until then every figure in the table below is release 1.0's
+design (runs flow_8 and flow_9), and release 1.0 rebuilds from its own commit.
+
+**Power figures' precision.** Release 1.0's power figures below were read from reports at the
+tool's default three significant digits, with the standard cells taken as the total less pads and
+macros, so each carries a rounding of up to about 0.05 mW. scripts/power_figures now reads reports
+with eight digits and sums the standard-cell groups. Release 1.0 rebuilt from its commit and read
+this way gives 20.12 mW at full load, 9.55 mW static, 8.63 mW still and 2.75 mW idle (13.7%)
+(runs/shutdown_flow_3.rst); every target stays met, and the table keeps the figures of the release
+run as recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
