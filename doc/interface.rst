@@ -45,7 +45,7 @@ in the table. Outputs change only after a rising edge of their clock.
      - out
      - east
      - (clock)
-     - ``core_clk`` forwarded, running at all times
+     - ``core_clk`` forwarded, never gated
    * - ``out_data[15:0]``
      - out
      - east
@@ -144,10 +144,6 @@ synchronizer in the core domain.
 
 After any reset ends:
 
-- The pixel input accepts no pixel until it has seen ``pix_frame_valid`` low on at least one
-  ``pix_clk`` edge after its own reset release. Every frame must therefore be preceded by at least
-  four ``pix_clk`` rising edges with ``pix_frame_valid`` low, all after the reset has ended (two for
-  the reset synchronizer, one sample low, one margin). A readout that runs ``pix_clk`` only during frames must give those edges.
 - The first frame coded is a key frame.
 - ``CORE_CONTROL.ENABLE`` is 0, so frames are refused until the host sets it.
 - The reference frame is undefined, which the key frame repairs.
@@ -177,7 +173,7 @@ tree starts again on a frame start at the pixel input, on any entry in the pixel
 the marker of a refused frame), on a ring access to a core register or table, and on
 ``CONTROL.SOFT_RESET``. It never stops in reset or in test mode.
 
-Nothing changes at the pads. ``out_clk`` runs at all times, ``out_valid`` stays low and ``out_data``
+Nothing changes at the pads. ``out_clk`` keeps running, ``out_valid`` stays low and ``out_data``
 holds its last word while the tree is stopped, and ``bist_done``, ``bist_fail`` and the ring keep
 their state. No pixel is lost or held back when a frame wakes the tree, and the coded stream, the
 band latency and the band cycles are those of a chip whose tree never stops. A ring access to the
@@ -194,6 +190,10 @@ high after an edge that sampled it low. A frame has 120 lines of 160 pixels, 19,
 order (line 0 first, column 0 first). Line, band and frame ends are taken from the pixel count, never
 from a falling valid.
 
+Every frame must be preceded by at least four rising ``pix_clk`` edges with ``pix_frame_valid`` low,
+and after a reset all four must come after the reset has ended. A frame with fewer is not allowed,
+and its outcome is free. A readout that runs ``pix_clk`` only during frames must give those edges.
+
 ``pix_line_valid`` may stay high across a line boundary, so lines can follow back to back with no
 blanking. It may fall only at a line boundary (after pixel 160, 320 and so on). The frame is aborted
 (error) when:
@@ -203,9 +203,12 @@ blanking. It may fall only at a line boundary (after pixel 160, 320 and so on). 
 - ``pix_frame_valid`` is sampled low before pixel 19,200 (a short frame, ``ERROR_STATUS.FRAME``);
 - a 19,201st pixel is captured while ``pix_frame_valid`` stays high (a long frame, ``ERROR_STATUS.FRAME``).
 
+When both valids are sampled low together inside a line, only ``ERROR_STATUS.FRAME`` is set.
+
 After the 19,200th pixel ``pix_frame_valid`` must fall before the next frame. A frame is refused
 whole (not coded, ``DROPPED_COUNT`` incremented) when, at its first edge, ``ENABLE`` is 0 or BIST is
-pending or running. ``pix_clk`` may stop after the last pixel of a frame: that pixel is already in the
+pending or running. A refused frame is never aborted, and an error inside it is neither counted
+nor flagged. ``pix_clk`` may stop after the last pixel of a frame: that pixel is already in the
 FIFO, so the band latency does not depend on the pixel clock.
 
 Aborted frame
@@ -271,8 +274,11 @@ In a key frame ``r = 0`` for every pixel. Frames are numbered from 0 after any r
 frame that is accepted (aborted ones included), modulo 256.
 
 A frame is a key frame when it is the first accepted after ``rst_n``, a soft reset or BIST, when the
-frame before it was aborted, or when ``CORE_CONTROL.KEY_REQUEST`` was written as 1 since the last
-frame started. BIST does not restart the frame number.
+frame before it was aborted, or when ``CORE_CONTROL.KEY_REQUEST`` was written as 1 since the first
+pixel of the previous accepted frame. A write of ``KEY_REQUEST`` that completes before the
+``pix_clk`` edge of a frame's first pixel applies to that frame, and one whose ring frame ends 64 or
+more ``core_clk`` cycles after that edge applies to the next. A write in between applies to one of
+the two, and which one is free. BIST does not restart the frame number.
 
 Skip
 ~~~~
@@ -381,9 +387,9 @@ Output timing
 are forwarded with ``out_clk``, which is ``core_clk`` itself and keeps running while the core clock
 tree is stopped. The host captures them on the next
 rising edge of ``out_clk`` (output delay 4.6 ns max, 0 min, into 10 pF). When ``out_valid`` is low,
-``out_data`` holds its last value. Words of one band may have gaps (``out_valid`` low) between them.
-The band streams of one frame come in band order, and each band stream is complete before the next
-one starts.
+``out_data`` holds its last value, except that ``rst_n`` and the soft reset set it to 0. Words of
+one band may have gaps (``out_valid`` low) between them. The band streams of one frame come in band
+order, and each band stream is complete before the next one starts.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -439,7 +445,8 @@ ring-domain register; a core access in it is not executed and answers with the e
 pending access still completes, but its answer is dropped once another frame has been shifted in.
 The host therefore polls ``STATUS`` during a ``TABLE_FILL``. A core access while the core is in
 reset, soft reset or BIST, a table address above 9,599 and an unused register address answer with
-the error bit. A write to a read-only register changes nothing and answers without error.
+the error bit. A write to a read-only register changes nothing and answers without error. A read
+of ``TABLE_FILL`` answers 0 without the error bit and starts nothing.
 
 Registers
 ~~~~~~~~~
@@ -494,7 +501,8 @@ and go through the handshake. Unlisted bits read 0 and ignore writes.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - [15:0] frames accepted
+     - [15:0] frames accepted. A frame is counted within 64 ``core_clk`` cycles after the ``pix_clk``
+       edge of its first pixel.
    * - 0x015
      - ``DROPPED_COUNT``
      - RO
@@ -531,7 +539,10 @@ Requests that meet
   ahead, so a frame in progress uses for each pixel either the old or the new word; which one is free.
   The host writes tables between frames, or with ``ENABLE`` at 0.
 - Ring access to a core register while a frame is in progress: served. Writes to
-  ``SKIP_THRESHOLD``, ``TEMP_DELTA`` and ``DRIFT_SHIFT`` take effect at the next frame's first pixel.
+  ``SKIP_THRESHOLD``, ``TEMP_DELTA`` and ``DRIFT_SHIFT`` take effect at a frame's first pixel. A
+  write that completes before the ``pix_clk`` edge of that pixel takes effect in that frame, and one
+  whose ring frame ends 40 or more ``core_clk`` cycles after that edge in the next. For a write in
+  between, which of the two frames it reaches is free.
 - ``BIST_START`` while a frame is in progress: BIST is pending. New frames are refused from the
   moment the pending state reaches the pixel input. BIST starts once the pixel input is between
   frames and refusing, and the frame in progress, if any, is fully coded and sent. A frame that was
@@ -539,7 +550,9 @@ Requests that meet
 - Ring core access while BIST is pending: served. While BIST runs: error bit, nothing changed,
   including a request that was already on its way when BIST started.
 - Soft reset during a ring core access: the access returns the error bit, or completes if it
-  completed before the reset reached the core; a write is either done or not done, never partly.
+  completed before the reset reached the core. A register or table write is either done or not
+  done, never partly. A ``TABLE_FILL`` stops, each table word holds its old or its filled value,
+  and ``ACCESS_PENDING`` clears, so the host repeats the fill.
 - Soft reset against an output word: the word is either sent whole or not at all.
 - ``TABLE_FILL`` against a frame: both proceed, the correction first. The fill takes longer.
 - A write of ``ENABLE`` or ``BIST_START`` against a frame start: the pixel input sees the write
@@ -551,15 +564,18 @@ Memory BIST
 -----------
 
 ``BIST_START`` arms BIST, which starts once the pixel input is between frames and refusing. The
-pixel input needs ``pix_clk`` edges for that, so a readout that stops ``pix_clk`` between frames must
-run it, with ``pix_frame_valid`` low, for at least four edges after the write before BIST can start.
+pixel input needs ``pix_clk`` edges for that unless it has already seen ``ENABLE`` at 0. A readout
+that stops ``pix_clk`` between frames must therefore run it, with ``pix_frame_valid`` low, for at
+least four edges after the write.
 BIST runs March C- (up with write 0; up with read 0, write 1; up with read 1,
 write 0; down with read 0, write 1; down with read 1, write 0; read 0), with all-zero and all-one
 words, on all ten macros at once through their BIST ports, over addresses 0 to 2,047 (the 512-word
 macros take part for addresses 0 to 511 only). It takes about 20,500 ``core_clk`` cycles. ``bist_done``
 rises when it ends and stays high until the next write of ``BIST_START`` or a reset; ``bist_fail`` is high with
 ``bist_done`` when any macro failed, and ``BIST_STATUS`` names the macros. BIST leaves the tables and
-the reference undefined: reload the tables, and the next frame is a key frame.
+the reference undefined: reload the tables, and the next frame is a key frame. A frame that starts
+within 20 ``core_clk`` cycles and three ``pix_clk`` edges after ``bist_done`` rises may be refused
+even with ``ENABLE`` at 1, and a later one follows ``ENABLE``.
 
 Scan
 ----
