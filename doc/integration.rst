@@ -89,9 +89,11 @@ Clocks
      - ``core_clk`` forwarded by the chip
      - 88 MHz
 
-The three input clocks need no phase or frequency relation. ``core_clk`` must run whenever frames
-are expected, because it also clocks the memories. ``pix_clk`` may stop after the last pixel of a
-frame, since that pixel is already in the chip. In test mode every domain runs on ``core_clk``.
+The three input clocks need no phase or frequency relation. ``pix_clk`` may stop after the last
+pixel of a frame, since that pixel is already in the chip. ``ring_clk`` may stop between ring frames
+once the eight cycles after a frame have passed. ``core_clk`` may stop while no frame is in progress
+or expected, no ring access to the core is in progress and BIST is neither pending nor running.
+``out_clk`` stops with it. In test mode every domain runs on ``core_clk``.
 
 In flow_8 the extracted insertion delay of ``core_clk`` from its pad is 3.140 ns to the registers
 and 3.244 ns to the latest SRAM clock pin at the slow corner (limit 3.5 ns), with a register skew
@@ -116,14 +118,15 @@ Resets and the pixel preamble
 
 After either reset the soft reset has ended four ``core_clk`` cycles after the ``ring_clk`` edge
 that executes the write of 0. Before every frame the readout must give at least four rising
-``pix_clk`` edges with ``pix_frame_valid`` low, all after the reset has ended. A readout that runs
-its clock only during frames must add these edges, or the chip can miss the frame.
+``pix_clk`` edges with ``pix_frame_valid`` low, after a reset all of them after it has ended. A
+readout that runs its clock only during frames must add these edges, or the chip can miss the frame.
 
 Power-up:
 
 1. Bring up the I/O and core supplies with ``rst_n`` low and ``test_mode`` low.
 2. Start ``core_clk`` and ``ring_clk`` and keep ``rst_n`` low for the minimum length above.
-3. Release ``rst_n``. Each domain leaves reset on its own clock within a few of its cycles.
+3. Release ``rst_n``. The ring executes a frame whose first bit is sampled on the fourth rising
+   ``ring_clk`` edge after ``rst_n`` rises, or later.
 4. Read ``ID`` over the ring to check the chain and ``NUM_PREDICTORS``.
 5. Load the correction tables, for example with ``TABLE_FILL`` followed by table writes. The tables
    are undefined after every ``rst_n``, because the reset can cut a table access in flight.
@@ -133,13 +136,15 @@ Power-up:
 7. Set ``CORE_CONTROL.ENABLE``. Frames are refused and counted as dropped until then.
 
 The first frame after any reset or BIST is a key frame. A soft reset clears the core and the pixel
-input but keeps the tables and the ring registers, and the host sets ``ENABLE`` again afterwards.
+input but keeps the tables and the ring registers. It returns every core register (0x010 and above)
+to its reset value, so the host writes ``SKIP_THRESHOLD``, ``TEMP_DELTA`` and ``DRIFT_SHIFT`` again
+before it sets ``ENABLE``.
 Core registers answer with the error bit while ``STATUS.CORE_BUSY`` is set.
 
 Between frames the host reads and clears ``ERROR_STATUS``, reads the counters, writes table words
 (or does so with ``ENABLE`` at 0), writes ``KEY_REQUEST`` when its decoder has lost the reference,
 and may start BIST. ``SKIP_THRESHOLD``, ``TEMP_DELTA`` and ``DRIFT_SHIFT`` may be written at any
-time and take effect at the next frame's first pixel. The host keeps ``ring_sel`` low for at least
+time and take effect at a frame's first pixel. The host keeps ``ring_sel`` low for at least
 8 ``ring_clk`` cycles after every ring frame.
 
 Board timing
