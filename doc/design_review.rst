@@ -245,9 +245,9 @@ second bench, ``sleep_tb`` (tb/sleep/sleep_tb.sv), which sign-off runs beside th
        pins 0.10 to 0.13 ns behind their lead; both fixed in the ECO and the tree step since, and the
        release run of the change not yet made
    * - S-6 BIST pending with a stopped pixel clock
-     - The host starts BIST while the readout has stopped ``pix_clk``. The pixel input never
-       acknowledges, BIST never starts and the tree never stops. Release 1.0 behaves the same, with
-       its tree always running.
+     - The host starts BIST while the readout has stopped ``pix_clk`` and the pixel input has not
+       yet seen ``ENABLE`` at 0. The pixel input never acknowledges, BIST never starts and the tree
+       never stops. Release 1.0 behaves the same, with its tree always running.
      - minor
      - The interface specification requires four ``pix_clk`` edges with ``pix_frame_valid`` low after
        ``BIST_START``.

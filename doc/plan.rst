@@ -625,7 +625,7 @@ What each reset does alone:
 - The soft reset clears the core domain together with the pixel input and both FIFO halves. The
   pixel side is reset asynchronously because its clock may be stopped. The core side is reset on a
   clock edge, so an output word is sent whole or not at all. The tables are kept, the ring domain
-  keeps answering, and ``ENABLE`` returns to 0.
+  keeps answering, and every core register returns to its reset value, ``ENABLE`` included.
 - The ring domain has no reset of its own beyond ``rst_n``. While it is still held (a slow or late
   ``ring_clk``), ``SOFT_RESET`` stays at 0, no request reaches the core and the core refuses frames
   because ``ENABLE`` is 0.
@@ -751,7 +751,7 @@ Structure
      - about 20 flops beside the master gate on a short always-on branch of the pad net; computes
        the gate's enable
    * - ``out_clk`` branch
-     - from the pad net ahead of the master gate to the east pad, so ``out_clk`` never stops
+     - from the pad net ahead of the master gate to the east pad, so the gate never stops ``out_clk``
    * - Test enable
      - ``test_mode`` on the master gate's test enable, so the tree runs in test mode, shift and
        capture
@@ -841,7 +841,7 @@ A ring access to the core waits at most four more cycles (45 ns) for the wake, a
 ``ring_clk`` cycles (800 ns) that the host leaves after each frame.
 
 BIST starts only once the pixel input has acknowledged between frames, which takes ``pix_clk``
-edges, as in release 1.0. The tree runs while BIST is pending, so a readout that stops ``pix_clk``
+edges unless it has already seen ``ENABLE`` at 0, as in release 1.0. The tree runs while BIST is pending, so a readout that stops ``pix_clk``
 between frames must run it, with ``pix_frame_valid`` low, for BIST to start (section Memory BIST of
 the interface specification).
 
