@@ -16,3 +16,15 @@ plusargs = [
   "+test=reset_asleep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
   "+test=test_hold",
 ]
+
+# Third bench: a frame right after an aborted frame, frames without a pixel, and a soft reset during BIST.
+[[extra_bench]]
+top = "repair_tb"
+files = ["tb/fsc_bench_pkg.sv", "tb/fsc_monitor.sv", "tb/repair/repair_tb.sv"]
+inc = ["scripts"]
+plusargs = [
+  "+test=abort_gap",
+  "+test=empty_frame",
+  "+test=bist_reset +seed=1",
+  "+test=bist_reset +seed=2",
+]
