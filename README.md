@@ -132,7 +132,7 @@ placed pads disagree.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `fsc_chip` holds the pads and `u_core` |
-| `tb/`, `tests/` | self-checking chip testbench of release 1.0; `tests/gen_cases.py` writes its inputs into `tests/cases/`; `tb/sleep/` the second bench, for the clock shutdown |
+| `tb/`, `tests/` | self-checking chip testbench of release 1.0; `tests/gen_cases.py` writes its inputs into `tests/cases/`; `tb/sleep/` the second bench, for the clock shutdown; `tb/repair/` the third bench, for frames that follow an aborted frame, frames without a pixel and a soft reset during BIST |
 | `model/` | bit-exact reference model of correction, coder and decoder |
 | `constraints/` | SDC per mode: `func.sdc`, `shift.sdc`, `bist.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
@@ -163,5 +163,16 @@ off.
 - After `make signoff`: `make power-split` splits the power by unit and clock subtree,
   `make interface-timing` gives the board and tester slacks of doc/integration.rst, and
   `scripts/worst_paths` and `make run-excerpts` write the excerpts kept in `runs/`.
+
+The second and third benches are `[[extra_bench]]` tables of `signoff/fsc_chip.toml`. Sign-off's
+bench check runs the release bench alone, while its coverage and mutants checks run all three, so
+`signoff run signoff/fsc_chip.toml --only coverage` is the quick way to run `sleep_tb` and
+`repair_tb`. The third bench has four runs:
+
+| Run | What it checks |
+|---|---|
+| `+test=abort_gap` | a frame four to six low edges after one aborted after 0 to 8 pixels or by a line error, with the tree stopped, waking or running, and a frame four to six low edges after a whole frame and after BIST; every pixel corrected with its own table word |
+| `+test=empty_frame` | a whole frame, a frame with `pix_frame_valid` high for 1 to 6 edges and no pixel, and a whole frame: `FRAME_COUNT`, `ERROR_COUNT`, `ERROR_STATUS`, frame numbers and key flags |
+| `+test=bist_reset +seed=1`, `+seed=2` | a soft reset at five points of a BIST run, then a table reload, a frame and a whole BIST; the SRAM models stop the run when an enable is high next to a change of `A_BIST_EN` |
 
 `build/` is a work folder and is not committed.
