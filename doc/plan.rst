@@ -89,6 +89,17 @@ Fill side
   flight and the eight entries never fill.
 - Correction reads one table word for two pixels. Table reads take two cycles in every bank, and
   the prefetch covers that and the bank switch.
+- The prefetch queue has four slots. A slot's ready flag is set when its read returns and cleared
+  when the slot is allocated, popped or flushed. A pixel is corrected only once its head slot is
+  ready. Until then the correction raises ``fifo_stall``, and the pixel input holds the pixel in
+  its read register with the read pointer unchanged, so the pixel is neither corrected nor counted.
+  Within a frame the queue runs eight pixels ahead and never stalls.
+- An abort marker, a frame's last pixel and BIST flush the queue. The refill issues word 0 in the
+  flush cycle itself, and the word is ready four cycles later, or five when a ring read of
+  ``u_tab2`` or ``u_tab3`` went out in the cycle before, because a read of a near bank may not
+  follow a far read. The first pixel of the next frame can come as early as the cycle after the
+  flush and then waits up to three cycles, or four after such a ring read. Section Wake latency
+  shows that the FIFO takes this wait.
 - The band buffer forms each pixel's difference from the reference and its skip flag, and writes
   four differences to a word of the filling band SRAM at ``{tile, line, half}``, one write every
   four pixels. Differences are held in sign and magnitude, so a static scene toggles only the low
@@ -836,6 +847,54 @@ lost and none is held back, and the FIFO is never more than seven entries full. 
 metastability cycle the first read comes at cycle 6 and six entries are full. Once the tree runs,
 the pipeline timing is that of release 1.0, so the coded stream, the band latency (at most 16
 cycles) and the band cycles (at most 1,408) within a frame do not change.
+
+The FIFO has no full check, so the stall of the next frame's first pixel after a flush (section
+Fill side) must end before a write overtakes the read. The worst case is a frame A aborted
+within its first pixels during this backlog and a frame B that follows after exactly four low
+edges:
+
+- Frame A has k pixels in entries 0 to k - 1, and its abort marker is entry k, written at
+  12.5 k ns. The next three edges write nothing, and frame B's pixel m is entry k + 1 + m, written
+  at 12.5 (k + 4 + m) ns.
+- Entry k + 1 is read at most four cycles after its write, at 95.4 + 12.5 k ns (three cycles for
+  the pointer synchronizer and one for the read register), as behind an empty FIFO. The backlog
+  alone would allow the read at 79.5 + 11.36 (k + 1) ns, which is earlier for every k, because the
+  three empty edges let the read side catch up.
+- If pixel 0 of frame B waits S cycles, pixel m is read at most 45.4 + 11.36 (S + m) ns after
+  pixel 0 was written, or four cycles after its own write if that is later. Pixel m + 8
+  overwrites its entry 100 + 12.5 m ns after pixel 0's write.
+- The read comes first while 11.36 S < 54.6 + 1.14 m. The tightest case is m = 1, which allows up
+  to S = 4.
+
+.. list-table:: Pixel 1 of frame B, read against its overwrite
+   :header-rows: 1
+
+   * - Wait S (cycles)
+     - Read (ns after pixel 0's write)
+     - Overwrite (ns)
+     - Margin (ns)
+     - Most unread entries
+   * - 3
+     - 90.9
+     - 112.5
+     - 21.6
+     - 7
+   * - 4 (after a far ring read)
+     - 102.2
+     - 112.5
+     - 10.3
+     - 8
+   * - 5 (not reached)
+     - 113.6
+     - 112.5
+     - -1.1
+     - 9
+
+With the word-0 fetch in the flush cycle the wait is at most four cycles, so no entry is lost. A
+fetch one cycle later would allow a wait of five cycles and lose pixel 1. More low edges only move
+frame B later. Eight unread entries still compare as not empty on the four-bit pointers. Frame B's
+pixels leave the FIFO at most four cycles late, and the lag is gone about 40 pixels later, long
+before band 0 ends, so the band latency and the band cycles do not change.
 
 A ring access to the core waits at most four more cycles (45 ns) for the wake, against the eight
 ``ring_clk`` cycles (800 ns) that the host leaves after each frame.

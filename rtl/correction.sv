@@ -8,6 +8,7 @@ module correction (
   input  logic                fifo_valid,
   input  logic [1:0]          fifo_kind,
   input  logic [13:0]         fifo_data,
+  output logic                fifo_stall,       // hold the FIFO read register
 
   input  logic [11:0]         temp_delta,
   input  logic [3:0]          drift_shift,
@@ -65,12 +66,19 @@ module correction (
   );
 
   // INPUT DECODE
+  // A pixel whose table word has not returned yet stays in the FIFO read register.
+  logic pixel_waiting;
+  logic head_ready;
   logic pixel_in;
+  logic first_entry;
   logic first_in;
   logic abort_in;
 
-  assign pixel_in = fifo_valid && ((fifo_kind == KIND_PIXEL) || (fifo_kind == KIND_FIRST));
-  assign first_in = fifo_valid && (fifo_kind == KIND_FIRST);
+  assign pixel_waiting = fifo_valid && ((fifo_kind == KIND_PIXEL) || (fifo_kind == KIND_FIRST));
+  assign fifo_stall = pixel_waiting && !head_ready;
+  assign pixel_in = pixel_waiting && head_ready;
+  assign first_entry = (fifo_kind == KIND_FIRST);
+  assign first_in = pixel_in && first_entry;
   assign abort_in = fifo_valid && (fifo_kind == KIND_ABORT);
 
   // PIXEL POSITION
@@ -81,8 +89,8 @@ module correction (
   logic        in_frame;
   logic        frame_done;
 
-  assign pixel_current = first_in ? 15'd0 : pixel_index;
-  assign column_current = first_in ? 8'd0 : column;
+  assign pixel_current = first_entry ? 15'd0 : pixel_index;
+  assign column_current = first_entry ? 8'd0 : column;
   assign frame_done = pixel_in && (pixel_current == 15'(LAST_PIXEL));
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -106,17 +114,26 @@ module correction (
   // PREFETCH QUEUE
   // Words are fetched in order and each slot is allocated when its read is
   // issued, so returns fill the slots in order.
-  logic [63:0] slot_data [DEPTH];
-  logic [13:0] slot_word [DEPTH];
-  logic [1:0]  head;
-  logic [1:0]  tail;
-  logic [2:0]  allocated;
-  logic [13:0] fetch_word;
-  logic        flush;
-  logic        pop;
+  logic [63:0]      slot_data [DEPTH];
+  logic [13:0]      slot_word [DEPTH];
+  logic [DEPTH-1:0] slot_ready;       // read data in slot_data
+  logic [1:0]       head;
+  logic [1:0]       tail;
+  logic [2:0]       allocated;
+  logic [13:0]      fetch_word;
+  logic             flush;
+  logic             pop;
+  logic [13:0]      next_word;
+  logic [1:0]       next_slot;
 
   assign flush = abort_in || frame_done || bist_active;
   assign pop = pixel_in && pixel_current[0];
+  assign head_ready = slot_ready[head];
+
+  // A flush issues word 0 in its own cycle. The next frame's first pixel waits for that word in
+  // the FIFO read register, and one cycle more of wait could let the FIFO overwrite an entry.
+  assign next_word = flush ? 14'd0 : fetch_word;
+  assign next_slot = flush ? 2'd0 : tail;
 
   // ISSUE SLOT
   // One table access a cycle. The prefetch goes first. A read of a near bank
@@ -142,8 +159,8 @@ module correction (
   logic        ring_issue;
   logic        ring_ok;
 
-  assign fetch_far = (fetch_word[13:11] == 3'd2) || (fetch_word[13:11] == 3'd3);
-  assign fetch_want = !flush && !bist_active && (allocated < 3'(DEPTH)) && (fetch_word <= 14'(LAST_WORD));
+  assign fetch_far = (next_word[13:11] == 3'd2) || (next_word[13:11] == 3'd3);
+  assign fetch_want = !bist_active && (flush || ((allocated < 3'(DEPTH)) && (fetch_word <= 14'(LAST_WORD))));
   assign fetch_issue = fetch_want && (fetch_far || !last_far);
 
   assign ring_far = (tab_addr[13:11] == 3'd2) || (tab_addr[13:11] == 3'd3);
@@ -172,8 +189,8 @@ module correction (
       sram_we <= 1'b0;
       last_far <= 1'b0;
       if (fetch_issue) begin
-        sram_req[fetch_word[13:11]] <= 1'b1;
-        sram_addr <= fetch_word[10:0];
+        sram_req[next_word[13:11]] <= 1'b1;
+        sram_addr <= next_word[10:0];
         last_far <= fetch_far;
       end else if (ring_issue) begin
         sram_req[tab_addr[13:11]] <= 1'b1;
@@ -190,15 +207,16 @@ module correction (
   // READ PIPELINE
   // Only the valid bits move every cycle. The rest of a stage loads only behind a valid read, which
   // keeps the return multiplexer and the queue inputs still between reads. Every user of a field
-  // qualifies it with its stage's valid bit, and a flush still reaches every read in flight.
+  // qualifies it with its stage's valid bit, and a flush still reaches every read in flight. A read
+  // issued in the flush cycle belongs to the refill and keeps its fetch bit.
   read_t issued;
 
   always_comb begin
     issued = '0;
     issued.distant = fetch_far;
-    issued.bank = fetch_word[13:11];
-    issued.slot = tail;
-    issued.word = fetch_word;
+    issued.bank = next_word[13:11];
+    issued.slot = next_slot;
+    issued.word = next_word;
     if (fetch_issue) begin
       issued.valid = 1'b1;
       issued.fetch = 1'b1;
@@ -222,7 +240,7 @@ module correction (
         read_pipe[i].valid <= read_pipe[i - 1].valid;
       end
       if (issued.valid) begin
-        read_pipe[0].fetch <= issued.fetch && !flush;
+        read_pipe[0].fetch <= issued.fetch;
         read_pipe[0].ring <= issued.ring;
         read_pipe[0].distant <= issued.distant;
         read_pipe[0].bank <= issued.bank;
@@ -292,9 +310,9 @@ module correction (
       fetch_word <= '0;
     end else if (flush) begin
       head <= '0;
-      tail <= '0;
-      allocated <= '0;
-      fetch_word <= '0;
+      tail <= 2'(fetch_issue);
+      allocated <= 3'(fetch_issue);
+      fetch_word <= 14'(fetch_issue);
     end else begin
       if (fetch_issue) begin
         tail <= tail + 2'd1;
@@ -307,6 +325,21 @@ module correction (
     end
   end
 
+  // Ready flags
+  for (genvar i = 0; i < DEPTH; i++) begin : g_ready
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_ready[i] <= 1'b0;
+      end else if (fetch_issue && (next_slot == 2'(i))) begin
+        slot_ready[i] <= 1'b0;
+      end else if (flush || (pop && (head == 2'(i)))) begin
+        slot_ready[i] <= 1'b0;
+      end else if (return_valid && return_fetch && (return_slot == 2'(i))) begin
+        slot_ready[i] <= 1'b1;
+      end
+    end
+  end
+
   // A ring write to a word that is already in the queue updates the queued copy too
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -314,8 +347,8 @@ module correction (
         slot_data[i] <= '0;
         slot_word[i] <= '0;
       end else begin
-        if (fetch_issue && (tail == 2'(i))) begin
-          slot_word[i] <= fetch_word;
+        if (fetch_issue && (next_slot == 2'(i))) begin
+          slot_word[i] <= next_word;
         end
         if (return_valid && return_fetch && !flush && (return_slot == 2'(i))) begin
           slot_data[i] <= return_data;
@@ -359,8 +392,8 @@ module correction (
 
   assign entry = pixel_current[0] ? slot_data[head][63:32] : slot_data[head][31:0];
   assign drift = entry[30:26];
-  assign temp_use = first_in ? temp_delta : temp_frame;
-  assign shift_use = first_in ? drift_shift : shift_frame;
+  assign temp_use = first_entry ? temp_delta : temp_frame;
+  assign shift_use = first_entry ? drift_shift : shift_frame;
   assign drift_product = 17'(drift) * 17'(temp_use);
 
   // The frame's drift settings get a gate of their own. Synthesis shares their load multiplexer

@@ -101,6 +101,8 @@ module fsc_core #(
   logic        fifo_valid;
   logic [1:0]  fifo_kind;
   logic [13:0] fifo_data;
+  logic        fifo_stall;
+  logic        fifo_taken;
   logic        fifo_empty;
   logic        pix_holding;
   logic        pix_frame_open;
@@ -124,6 +126,7 @@ module fsc_core #(
     .fifo_valid      (fifo_valid),
     .fifo_kind       (fifo_kind),
     .fifo_data       (fifo_data),
+    .fifo_stall      (fifo_stall),
     .fifo_empty      (fifo_empty),
     .pix_holding     (pix_holding),
     .frame_open      (pix_frame_open),
@@ -160,6 +163,7 @@ module fsc_core #(
     .fifo_valid  (fifo_valid),
     .fifo_kind   (fifo_kind),
     .fifo_data   (fifo_data),
+    .fifo_stall  (fifo_stall),
     .temp_delta  (temp_delta),
     .drift_shift (drift_shift),
     .bist_active (bist_active),
@@ -181,6 +185,9 @@ module fsc_core #(
     .sram_rdata  (tab_sram_rdata)
   );
 
+  // A held entry counts once, in the cycle that it leaves the read register
+  assign fifo_taken = fifo_valid && !fifo_stall;
+
   // REGISTER RING
   logic        key_request;
   logic [13:0] skip_threshold;
@@ -201,7 +208,7 @@ module fsc_core #(
     .ring_in          (ring_in),
     .ring_out         (ring_out),
     .soft_reset       (soft_reset),
-    .fifo_valid       (fifo_valid),
+    .fifo_valid       (fifo_taken),
     .fifo_kind        (fifo_kind),
     .fifo_abort_frame (fifo_data[0]),
     .bist_active      (bist_active),

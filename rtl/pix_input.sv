@@ -17,6 +17,7 @@ module pix_input (
   output logic        fifo_valid,
   output logic [1:0]  fifo_kind,
   output logic [13:0] fifo_data,
+  input  logic        fifo_stall,       // correction waits for a table word
   output logic        fifo_empty,
   output logic        pix_holding,      // pixel side between frames and refusing
 
@@ -266,13 +267,14 @@ module pix_input (
     .gclk (gclk)
   );
 
+  // A stall holds the read register and the pointer, and the root gate stays open on fifo_valid.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
       fifo_valid <= 1'b0;
       fifo_kind <= KIND_PIXEL;
       fifo_data <= '0;
-    end else begin
+    end else if (!fifo_stall) begin
       fifo_valid <= not_empty;
       if (not_empty) begin
         read_pointer <= read_pointer + 4'd1;
