@@ -494,7 +494,7 @@ and go through the handshake. Unlisted bits read 0 and ignore writes.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - [15:0] frames accepted
+     - [15:0] frames accepted, a frame without pixels counted when it is aborted
    * - 0x015
      - ``DROPPED_COUNT``
      - RO

@@ -107,6 +107,10 @@ Fill side
   flags and decision-ready flags of an unfinished band in its SRAM and starts a new epoch there.
   Words already requested for that band still run through the pipeline, and a tile that ends with
   them carries the old epoch, so its decision is dropped. An aborted frame leaves nothing behind.
+- A frame is counted and numbered at its first pixel. A frame aborted before any pixel leaves only
+  its abort marker in the FIFO, with bit 1 of the data set, and ``u_reg_ring`` and the band buffer
+  count that marker as an accepted frame instead. The next frame is a key frame, as after every
+  abort.
 - The cost unit reads the next tile's words while the last one is still in its pipeline, and it
   has the band SRAM before the coder. It keeps pace with one pixel a cycle as long as it loses no
   more than six cycles a tile, which the fill's writes (one every four pixels, on the filling SRAM

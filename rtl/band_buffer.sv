@@ -10,6 +10,7 @@ module band_buffer #(
   input  logic        cor_first,
   input  logic [13:0] cor_data,
   input  logic        cor_abort,
+  input  logic        cor_empty,           // with cor_abort, the frame had no pixel
 
   input  logic [13:0] skip_threshold,
   input  logic        key_request,
@@ -117,6 +118,8 @@ module band_buffer #(
       frame_number <= frame_count;
       frame_key <= key_now;
       threshold <= skip_threshold;
+    end else if (cor_abort && cor_empty) begin
+      frame_count <= frame_count + 8'd1;
     end
   end
 

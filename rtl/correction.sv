@@ -17,6 +17,7 @@ module correction (
   output logic                cor_first,
   output logic [13:0]         cor_data,
   output logic                cor_abort,
+  output logic                cor_empty,        // with cor_abort, the frame had no pixel
   output logic                cor_idle,
 
   input  logic                tab_req,
@@ -68,10 +69,12 @@ module correction (
   logic pixel_in;
   logic first_in;
   logic abort_in;
+  logic empty_in;
 
   assign pixel_in = fifo_valid && ((fifo_kind == KIND_PIXEL) || (fifo_kind == KIND_FIRST));
   assign first_in = fifo_valid && (fifo_kind == KIND_FIRST);
   assign abort_in = fifo_valid && (fifo_kind == KIND_ABORT);
+  assign empty_in = abort_in && fifo_data[1];
 
   // PIXEL POSITION
   logic [14:0] pixel_index;
@@ -387,6 +390,7 @@ module correction (
   logic               valid_1;
   logic               first_1;
   logic               abort_1;
+  logic               empty_1;
   logic [13:0]        pixel_1;
   logic signed [13:0] offset_1;
   logic [11:0]        gain_1;
@@ -398,6 +402,7 @@ module correction (
       valid_1 <= 1'b0;
       first_1 <= 1'b0;
       abort_1 <= 1'b0;
+      empty_1 <= 1'b0;
       pixel_1 <= '0;
       offset_1 <= '0;
       gain_1 <= '0;
@@ -407,6 +412,7 @@ module correction (
       valid_1 <= pixel_in;
       first_1 <= first_in;
       abort_1 <= abort_in;
+      empty_1 <= empty_in;
       if (pixel_in) begin
         pixel_1 <= fifo_data;
         offset_1 <= entry[25:12];
@@ -421,6 +427,7 @@ module correction (
   logic               valid_2;
   logic               first_2;
   logic               abort_2;
+  logic               empty_2;
   logic signed [17:0] value_2;
   logic [11:0]        gain_2;
   logic               defect_2;
@@ -430,6 +437,7 @@ module correction (
       valid_2 <= 1'b0;
       first_2 <= 1'b0;
       abort_2 <= 1'b0;
+      empty_2 <= 1'b0;
       value_2 <= '0;
       gain_2 <= '0;
       defect_2 <= 1'b0;
@@ -437,6 +445,7 @@ module correction (
       valid_2 <= valid_1;
       first_2 <= first_1;
       abort_2 <= abort_1;
+      empty_2 <= empty_1;
       if (valid_1) begin
         value_2 <= signed'({4'd0, pixel_1}) - 18'(offset_1) - 18'(drift_1);
         gain_2 <= gain_1;
@@ -449,6 +458,7 @@ module correction (
   logic               valid_3;
   logic               first_3;
   logic               abort_3;
+  logic               empty_3;
   logic signed [24:0] product_low_3;
   logic signed [24:0] product_high_3;
   logic               defect_3;
@@ -458,6 +468,7 @@ module correction (
       valid_3 <= 1'b0;
       first_3 <= 1'b0;
       abort_3 <= 1'b0;
+      empty_3 <= 1'b0;
       product_low_3 <= '0;
       product_high_3 <= '0;
       defect_3 <= 1'b0;
@@ -465,6 +476,7 @@ module correction (
       valid_3 <= valid_2;
       first_3 <= first_2;
       abort_3 <= abort_2;
+      empty_3 <= empty_2;
       if (valid_2) begin
         product_low_3 <= 25'(value_2) * signed'({1'b0, gain_2[5:0]});
         product_high_3 <= 25'(value_2) * signed'({1'b0, gain_2[11:6]});
@@ -496,11 +508,13 @@ module correction (
       cor_valid <= 1'b0;
       cor_first <= 1'b0;
       cor_abort <= 1'b0;
+      cor_empty <= 1'b0;
       cor_data <= '0;
     end else begin
       cor_valid <= valid_3;
       cor_first <= first_3;
       cor_abort <= abort_3;
+      cor_empty <= empty_3;
       if (valid_3 && !defect_3) begin
         cor_data <= clamped;
       end

@@ -136,6 +136,7 @@ module fsc_core #(
   logic             cor_first;
   logic [13:0]      cor_data;
   logic             cor_abort;
+  logic             cor_empty;
   logic             cor_idle;
   logic [11:0]      temp_delta;
   logic [3:0]       drift_shift;
@@ -167,6 +168,7 @@ module fsc_core #(
     .cor_first   (cor_first),
     .cor_data    (cor_data),
     .cor_abort   (cor_abort),
+    .cor_empty   (cor_empty),
     .cor_idle    (cor_idle),
     .tab_req     (tab_req),
     .tab_we      (tab_we),
@@ -204,6 +206,7 @@ module fsc_core #(
     .fifo_valid       (fifo_valid),
     .fifo_kind        (fifo_kind),
     .fifo_abort_frame (fifo_data[0]),
+    .fifo_abort_empty (fifo_data[1]),
     .bist_active      (bist_active),
     .bist_status      (bist_status),
     .bist_start       (bist_start),
@@ -342,6 +345,7 @@ module fsc_core #(
     .cor_first          (cor_first),
     .cor_data           (cor_data),
     .cor_abort          (cor_abort),
+    .cor_empty          (cor_empty),
     .skip_threshold     (skip_threshold),
     .key_request        (key_request),
     .bist_finished      (bist_finished),

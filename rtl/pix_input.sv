@@ -97,8 +97,9 @@ module pix_input (
       write = 1'b1;
       write_entry = {(first_pending || frame_start) ? KIND_FIRST : KIND_PIXEL, pix_data};
     end else if (frame_error || long_frame) begin
+      // Bit 1 marks a frame that ends before its first pixel, which is still counted as accepted.
       write = 1'b1;
-      write_entry = {KIND_ABORT, 14'd1};
+      write_entry = {KIND_ABORT, 12'd0, first_pending, 1'b1};
     end else if (line_error) begin
       write = 1'b1;
       write_entry = {KIND_ABORT, 14'd0};

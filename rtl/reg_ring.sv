@@ -16,6 +16,7 @@ module reg_ring #(
   input  logic        fifo_valid,
   input  logic [1:0]  fifo_kind,
   input  logic        fifo_abort_frame, // fifo_data[0] of an abort entry
+  input  logic        fifo_abort_empty, // fifo_data[1] of an abort entry
 
   input  logic        bist_active,
   input  logic [11:0] bist_status,
@@ -243,6 +244,7 @@ module reg_ring #(
   logic event_refused;
   logic event_abort;
   logic event_abort_frame;
+  logic event_abort_empty;
   logic event_any;
 
   assign event_any = fifo_valid && (fifo_kind != 2'd0);
@@ -253,11 +255,13 @@ module reg_ring #(
       event_refused <= 1'b0;
       event_abort <= 1'b0;
       event_abort_frame <= 1'b0;
+      event_abort_empty <= 1'b0;
     end else begin
       event_frame <= fifo_valid && (fifo_kind == 2'd1);
       event_abort <= fifo_valid && (fifo_kind == 2'd2);
       event_refused <= fifo_valid && (fifo_kind == 2'd3);
       event_abort_frame <= fifo_abort_frame;
+      event_abort_empty <= fifo_abort_empty;
     end
   end
 
@@ -421,7 +425,7 @@ module reg_ring #(
       error_count <= '0;
       error_status <= '0;
     end else begin
-      if (event_frame) begin
+      if (event_frame || (event_abort && event_abort_empty)) begin
         frame_count <= frame_count + 16'd1;
       end
       if (event_refused) begin
