@@ -665,6 +665,12 @@ sticky fail bit, so few wires cross the die. The 512x64 wrappers ignore addresse
 wrapper registers ``A_BIST_EN`` locally, because the macro's Liberty has no timing arc on it, and
 holds ``A_MEN`` and ``A_BIST_MEN`` low around every change of it. ``A_DLY`` is tied to 1.
 
+The ``A_BIST_EN`` flop and the two delay stages of its guard are cleared by ``rst_n`` alone. A soft
+reset during BIST clears ``mem_bist`` and the rest of each wrapper, so both enables fall at once and
+``A_BIST_EN`` follows through the guard one cycle later, as at the normal end of BIST. The soft
+reset lasts far longer than those three cycles. ``rst_n`` clears them all at once and may break the
+rule, just as it may cut a table access.
+
 BIST leaves the tables and the reference undefined. The host reloads the tables and the next frame
 is a key frame. BIST on all ten macros draws about six times the SRAM power of full load, so the IR
 drop is reported in bist mode as well, although the target is set at full load.

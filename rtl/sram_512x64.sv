@@ -1,7 +1,8 @@
 // Wrapper of one 512x64 single-port SRAM with its BIST comparator.
 module sram_512x64 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,      // core domain, soft reset included
+  input  logic        hard_rst_n, // core domain, rst_n only
 
   input  logic        req,
   input  logic        we,
@@ -67,13 +68,15 @@ module sram_512x64 (
   // BIST ENABLE AND GUARD
   // A_BIST_EN has no timing arc in the Liberty, so it comes from a local flop.
   // Both enables stay low from one cycle before to two cycles after its change.
+  // These three flops take hard_rst_n, which leaves the soft reset out. A soft reset
+  // clears bist_mode_q, so the guard drops both enables before A_BIST_EN falls.
   logic bist_en;
   logic bist_en_d1;
   logic bist_en_d2;
   logic guard;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hard_rst_n) begin
+    if (!hard_rst_n) begin
       bist_en <= 1'b0;
       bist_en_d1 <= 1'b0;
       bist_en_d2 <= 1'b0;
