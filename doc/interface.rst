@@ -502,7 +502,8 @@ and go through the handshake. Unlisted bits read 0 and ignore writes.
      - RO
      - 0
      - [15:0] frames accepted. A frame is counted within 64 ``core_clk`` cycles after the ``pix_clk``
-       edge of its first pixel.
+       edge of its first pixel, and a frame without pixels within 64 cycles after the edge that
+       aborts it.
    * - 0x015
      - ``DROPPED_COUNT``
      - RO

@@ -118,6 +118,10 @@ Fill side
   flags and decision-ready flags of an unfinished band in its SRAM and starts a new epoch there.
   Words already requested for that band still run through the pipeline, and a tile that ends with
   them carries the old epoch, so its decision is dropped. An aborted frame leaves nothing behind.
+- A frame is counted and numbered at its first pixel. A frame aborted before any pixel leaves only
+  its abort marker in the FIFO, with bit 1 of the data set, and ``u_reg_ring`` and the band buffer
+  count that marker as an accepted frame instead. The next frame is a key frame, as after every
+  abort.
 - The cost unit reads the next tile's words while the last one is still in its pipeline, and it
   has the band SRAM before the coder. It keeps pace with one pixel a cycle as long as it loses no
   more than six cycles a tile, which the fill's writes (one every four pixels, on the filling SRAM
@@ -671,6 +675,12 @@ wrapper expands the pattern, compares the registered read data one cycle later a
 sticky fail bit, so few wires cross the die. The 512x64 wrappers ignore addresses above 511. Each
 wrapper registers ``A_BIST_EN`` locally, because the macro's Liberty has no timing arc on it, and
 holds ``A_MEN`` and ``A_BIST_MEN`` low around every change of it. ``A_DLY`` is tied to 1.
+
+The ``A_BIST_EN`` flop and the two delay stages of its guard are cleared by ``rst_n`` alone. A soft
+reset during BIST clears ``mem_bist`` and the rest of each wrapper, so both enables fall at once and
+``A_BIST_EN`` follows through the guard one cycle later, as at the normal end of BIST. The soft
+reset lasts far longer than those three cycles. ``rst_n`` clears them all at once and may break the
+rule, just as it may cut a table access.
 
 BIST leaves the tables and the reference undefined. The host reloads the tables and the next frame
 is a key frame. BIST on all ten macros draws about six times the SRAM power of full load, so the IR
