@@ -158,7 +158,8 @@ off.
 - `make signoff` rebuilds every stage to the GDS and the hand-off views, then runs the sign-off
   command, its rtl check once more on its own (`make rtl-alone`, which stands in for the full
   run's rtl check, see Status) and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
-  power figures, gated flops). The memory BIST of all ten macros on the final netlist is the
+  power figures, gated flops, and soft-reset timing, which times the soft reset's clears into the SRAM pins,
+  output pads and registers outside it). The memory BIST of all ten macros on the final netlist is the
   sign-off command's gate-level simulation of the bench's bist run.
 - After `make signoff`: `make power-split` splits the power by unit and clock subtree,
   `make interface-timing` gives the board and tester slacks of doc/integration.rst, and
