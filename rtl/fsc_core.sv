@@ -505,6 +505,8 @@ module fsc_core #(
   out_port u_out_port (
     .clk            (core_gated_clk),
     .rst_n          (core_rst_n),
+    .hard_rst_n     (core_hard_rst_n),
+    .soft_reset     (soft_reset_active),
     .test_mode      (test_mode),
     .word_valid     (word_valid),
     .word_data      (word_data),

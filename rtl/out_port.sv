@@ -1,7 +1,9 @@
 // Output registers of the coded stream.
 module out_port (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,               // core domain, soft reset included
+  input  logic        hard_rst_n,          // core domain, rst_n only
+  input  logic        soft_reset,          // soft reset, synchronous to clk
   input  logic        test_mode,
 
   input  logic        word_valid,          // from bit_packer
@@ -37,8 +39,14 @@ module out_port (
   );
 
   // OUTPUT REGISTERS
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The soft reset clears these registers through their D inputs, so ordinary setup and hold
+  // cover it at the east pads. Through the core reset tree it would arrive about 4 ns after the
+  // clock edge, too late for the host's output budget.
+  always_ff @(posedge gclk or negedge hard_rst_n) begin
+    if (!hard_rst_n) begin
+      out_valid <= 1'b0;
+      out_band_start <= 1'b0;
+    end else if (soft_reset) begin
       out_valid <= 1'b0;
       out_band_start <= 1'b0;
     end else begin
@@ -47,8 +55,10 @@ module out_port (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gclk or negedge hard_rst_n) begin
+    if (!hard_rst_n) begin
+      out_data <= '0;
+    end else if (soft_reset) begin
       out_data <= '0;
     end else if (word_valid) begin
       out_data <= word_data;
