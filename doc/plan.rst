@@ -645,6 +645,21 @@ What each reset does alone:
   ``ring_clk``), ``SOFT_RESET`` stays at 0, no request reaches the core and the core refuses frames
   because ``ENABLE`` is 0.
 
+The soft reset leaves ``u_soft_reset_sync`` on a core edge and reaches the core's clears through
+the ``core_rst_n`` tree, about 4 ns at the slow corner. Recovery and removal time only its release.
+Its assertion reaches each register output through a clear arc, which the timing tools leave
+untimed by default, so the own check ``soft_reset_timing`` enables those arcs and times every path
+from the soft reset flop through a cleared register to an endpoint that the soft reset does not hold:
+SRAM pins, output pads, registers on ``rst_n`` alone and the clock gates in front of them. It runs
+on the final database at the slow and fast corners in func and bist, and in shift mode it checks
+that ``test_mode`` blocks the soft reset. Registers that the soft reset holds are left out, because
+it lasts at least one ring frame (88 ``ring_clk`` cycles, about 770 core cycles) and their own clear
+holds them throughout. The coded-output registers (``out_valid``, ``out_band_start``,
+``out_data``) take the soft reset through their D inputs and ``rst_n`` alone on their clear, since
+the path through the tree would leave too little of the host's 4.6 ns output budget. The word
+launched on the edge that brings the soft reset into the core is sent whole, and the registers
+clear on the next edge.
+
 No port accepts a transfer while the logic behind it is in reset:
 
 - The pixel input captures nothing in reset. After release it waits until it has sampled
