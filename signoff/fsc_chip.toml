@@ -8,7 +8,7 @@ extra_rules = false
 [[extra_bench]]
 top = "sleep_tb"
 files = ["tb/fsc_bench_pkg.sv", "tb/fsc_monitor.sv", "tb/sleep/sleep_tb.sv"]
-inc = ["scripts"]
+inc = ["scripts", "tb/common"]
 plusargs = [
   "+test=wake",
   "+test=ring_asleep",
@@ -21,7 +21,7 @@ plusargs = [
 [[extra_bench]]
 top = "repair_tb"
 files = ["tb/fsc_bench_pkg.sv", "tb/fsc_monitor.sv", "tb/repair/repair_tb.sv"]
-inc = ["scripts"]
+inc = ["scripts", "tb/common"]
 plusargs = [
   "+test=abort_gap",
   "+test=empty_frame",

@@ -6,15 +6,14 @@ module sleep_tb;
 
   `include "fsc_chip_ports.svh"
 
-  localparam int WIDTH = 160;
-  localparam int BAND_PIXELS = 1280;
-  localparam int FRAME_BANDS = 15;
+  localparam string BENCH = "sleep_tb";
+  localparam string FIRST_TEST = "wake";    // run without +test
+  localparam int REFUSED_VARIANT = 9;       // pixels of the frame refused after a soft reset
+  localparam bit BIST_REPORT = 1'b1;        // print when bist_done rose
+
+  `include "chip_bench.svh"
+
   localparam int CUT_PIXELS = 16;
-  localparam int FILL_CYCLES = 20000;
-  localparam int BIST_CYCLES = 20480;
-  localparam int DRAIN_CYCLES = 1700;       // last pixel of a band to the end of its stream, with margin
-  localparam int JOB_SLOTS = 32;
-  localparam int RING_GAP = 8;
   localparam int SWEEP_FIRST = 20;
   localparam int SWEEP_LAST = 52;
   localparam int RING_STEPS = 24;
@@ -22,103 +21,11 @@ module sleep_tb;
   localparam real RING_STEP = 1.7;
   localparam int SWEEP_WORD = 700;          // outside band 0, so the swept table writes change no coded pixel
   localparam int KEPT_WORD = 5000;
-  localparam real RING_PERIOD = 100.0;
-  localparam real RESET_NS = 400.0;
-  localparam real WATCHDOG_NS = 8.0e6;
-  localparam logic [63:0] UNITY_WORD = 64'h0000_0400_0000_0400;   // gain 1.0, no offset, drift or defect
   localparam logic [63:0] PATCH_WORD = 64'h8000_0400_0006_4800;   // even pixel gain 2.0 offset 100, odd defect
   localparam logic [79:0] SHIFT_PATTERN_A = 80'h96C3_5AA5_0FF0_3CC3_E11E;
   localparam logic [79:0] SHIFT_PATTERN_B = 80'h1234_5678_9ABC_DEF0_0FED;
 
-  // REGISTER MAP
-  typedef enum logic [13:0] {
-    ID             = 14'h000,
-    CONTROL        = 14'h001,
-    STATUS         = 14'h002,
-    CORE_CONTROL   = 14'h010,
-    SKIP_THRESHOLD = 14'h011,
-    DRIFT_SHIFT    = 14'h013,
-    FRAME_COUNT    = 14'h014,
-    DROPPED_COUNT  = 14'h015,
-    ERROR_COUNT    = 14'h016,
-    ERROR_STATUS   = 14'h017,
-    BIST_STATUS    = 14'h018,
-    TABLE_FILL     = 14'h019
-  } register_t;
-
-  localparam logic [1:0] REGISTER_READ = 2'd0;
-  localparam logic [1:0] REGISTER_WRITE = 2'd1;
-  localparam logic [1:0] TABLE_READ = 2'd2;
-  localparam logic [1:0] TABLE_WRITE = 2'd3;
-
-  localparam logic [1:0] SERVED = 2'd0;
-  localparam logic [1:0] REFUSED = 2'd1;
-  localparam logic [1:0] EITHER = 2'd2;
-
-  longint core_cycle = 0;
-
-  fsc_monitor monitor (.*);
-
-  // The SRAM models read test_mode from the package.
-  always @(test_mode)
-    fsc_bench_pkg::test_mode = test_mode;
-
-  // RUN SETTINGS
-  string       test_name = "wake";
-  int          seed = 1;
-  real         core_period = 11.36;
-  real         pix_half = 6.25;
-  real         phase = 0.0;                // sub-cycle offset of this seed's sweeps
-  int          failures = 0;
-  logic [31:0] random_state = 32'h1;
-
-  function automatic void fail(string reason);
-    failures++;
-    if (failures <= 25)
-      $display("BENCH FAIL %s (at %0.2f ns)", reason, $realtime);
-  endfunction
-
-  function automatic real random_fraction();
-    random_state = random_state * 32'd1103515245 + 32'd12345;
-    return random_state[31:16] / 65536.0;
-  endfunction
-
-  task automatic wait_ns(real duration);
-    if (duration > 0.0)
-      #(duration);
-  endtask
-
-  task automatic wait_until(real time_ns);
-    wait_ns(time_ns - $realtime);
-  endtask
-
-  task automatic wait_core(int cycles);
-    repeat (cycles) @(posedge core_clk);
-  endtask
-
-  // CLOCKS
-  initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
-    forever begin
-      #(core_period / 2.0);
-      core_clk = ~core_clk;
-    end
-  end
-
-  always @(posedge core_clk)
-    core_cycle <= core_cycle + 1;
-
-  initial
-    forever begin
-      #(RING_PERIOD / 2.0);
-      ring_clk = ~ring_clk;
-    end
-
-  int ring_edges = 0;
-  int release_edge = 0;
-
-  always @(posedge ring_clk)
-    ring_edges++;
+  real phase = 0.0;                        // sub-cycle offset of this seed's sweeps
 
   function automatic real ring_edge_after(real time_ns);
     return RING_PERIOD / 2.0 + RING_PERIOD * $ceil((time_ns - RING_PERIOD / 2.0) / RING_PERIOD);
@@ -128,7 +35,6 @@ module sleep_tb;
   real last_word_time = 0.0;               // launching core_clk edge of the latest word
   int  words_seen = 0;
   int  out_clk_edges = 0;
-  int  bist_rises = 0;
   int  bist_falls = 0;
 
   always @(posedge out_clk)
@@ -140,117 +46,12 @@ module sleep_tb;
       words_seen++;
     end
 
-  always @(posedge bist_done)
-    bist_rises++;
-
   always @(negedge bist_done)
     bist_falls++;
 
-  // PIXEL SIDE
-  // Data changes at the falling edge of pix_clk. A stopped clock rests low, and its first rising edge comes half a
-  // period after the job starts, so the first pixel can sit on the edge that first sees pix_frame_valid high.
-  typedef struct {
-    int  pixels;                           // pixels with pix_frame_valid high
-    int  preamble;                         // edges with pix_frame_valid low ahead of the first pixel
-    bit  trailing;                         // one edge with pix_frame_valid low after the last pixel
-    int  variant;
-    int  number;                           // frame number for the monitor, -1 when nothing may come out
-    real first_edge_at;                    // 0 for the next edge
-  } pixel_job_t;
-
-  pixel_job_t pixel_jobs [JOB_SLOTS];
-  pixel_job_t job;
-  int         jobs_posted = 0;
-  int         jobs_done = 0;
-  bit         pix_free = 1'b0;             // pix_clk runs between jobs
-  longint     pix_edge_cycle = 0;
-  real        pix_edge_time = 0.0;
-  real        first_pixel_time = 0.0;
-
-  always @(posedge pix_clk) begin
-    pix_edge_cycle = core_cycle;
-    pix_edge_time = $realtime;
-  end
-
-  task automatic pix_cycle();
-    #(pix_half);
-    pix_clk = 1'b1;
-    #(pix_half);
-    pix_clk = 1'b0;
-  endtask
-
-  initial
-    forever begin
-      wait (jobs_done < jobs_posted || pix_free);
-      if (jobs_done < jobs_posted) begin
-        job = pixel_jobs[jobs_done % JOB_SLOTS];
-        run_job();
-        jobs_done++;
-      end else begin
-        pix_cycle();
-      end
-    end
-
-  task automatic run_job();
-    if (job.first_edge_at > 0.0) begin
-      if (pix_free) begin
-        while ($realtime + pix_half < job.first_edge_at - 0.001)
-          pix_cycle();
-      end else begin
-        wait_until(job.first_edge_at - pix_half);
-      end
-    end
-    repeat (job.preamble)
-      pix_cycle();
-    for (int pixel = 0; pixel < job.pixels; pixel++) begin
-      pix_frame_valid = 1'b1;
-      pix_line_valid = 1'b1;
-      pix_data = raw_pixel(job.variant, pixel);
-      pix_cycle();
-      if (pixel == 0)
-        first_pixel_time = pix_edge_time;
-      if (job.number >= 0 && pixel % BAND_PIXELS == BAND_PIXELS - 1)
-        monitor.band_captured(job.number, pixel / BAND_PIXELS, pix_edge_cycle);
-    end
-    pix_frame_valid = 1'b0;
-    pix_line_valid = 1'b0;
-    pix_data = '0;
-    if (job.trailing)
-      pix_cycle();
-  endtask
-
-  function automatic void post_job(int pixels, int preamble, bit trailing, int variant, int number,
-                                   real first_edge_at);
-    if (jobs_posted - jobs_done >= JOB_SLOTS)
-      fail("pixel job queue overrun");
-    pixel_jobs[jobs_posted % JOB_SLOTS] = '{pixels: pixels, preamble: preamble, trailing: trailing,
-                                           variant: variant, number: number, first_edge_at: first_edge_at};
-    jobs_posted++;
-  endfunction
-
-  task automatic wait_pixels();
-    wait (jobs_done == jobs_posted);
-  endtask
-
-  // EXPECTED FRAMES
-  int          next_frame_number = 0;
-  bit          next_key = 1'b1;
-  int          accepted_count = 0;
-  int          dropped_count = 0;
-  int          aborted_count = 0;
-  int          skip_threshold = 0;
-  int          registered [$];
+  // TABLES
   int          patched_word = -1;           // table word holding patched_value, -1 for none
   logic [63:0] patched_value = '0;
-
-  function automatic logic [13:0] raw_pixel(int variant, int pixel);
-    int          line = pixel / WIDTH;
-    int          column = pixel % WIDTH;
-    logic [31:0] hash = 32'(pixel) * 32'h9E37_79B1 ^ 32'(variant) * 32'h85EB_CA6B;
-    hash = hash ^ (hash >> 15);
-    return 14'(2600 + 22 * line + 31 * column + 900 * ((column + 2 * line + 3 * variant) / 29 % 2)
-               + int'(hash % 32'd11) - 5);
-  endfunction
 
   function automatic logic [63:0] word_pattern(int word);
     return {16'(word), 16'(~word), 16'(word * 5), 16'(word ^ 16'h3C5A)};
@@ -260,247 +61,25 @@ module sleep_tb;
     return word == patched_word ? patched_value : UNITY_WORD;
   endfunction
 
-  // TEMP_DELTA stays at its reset value of 0 in every run, so the drift term is always 0.
-  function automatic int corrected_value(logic [13:0] raw, logic [31:0] entry);
-    longint gain = longint'(entry[11:0]);
-    longint offset = longint'($signed(entry[25:12]));
-    longint scaled = ((longint'(raw) - offset) * gain) >>> 10;
-    return scaled < 0 ? 0 : scaled > 16383 ? 16383 : int'(scaled);
-  endfunction
-
-  function automatic void expect_pixels(int slot, int variant, int pixels);
-    int value = 0;
-    for (int pixel = 0; pixel < pixels; pixel++) begin
-      logic [63:0] word = table_word(pixel >> 1);
-      logic [31:0] entry = pixel % 2 == 1 ? word[63:32] : word[31:0];
-      if (!entry[31] || pixel % WIDTH == 0)
-        value = corrected_value(raw_pixel(variant, pixel), entry);
-      monitor.corrected[slot][pixel] = 14'(value);
-    end
-  endfunction
-
-  function automatic int expect_frame(int variant, int bands);
-    int number = next_frame_number & 255;
-    int slot = number % 8;
-    expect_pixels(slot, variant, bands * BAND_PIXELS);
-    monitor.register_frame(number, slot, int'(next_key), skip_threshold, bands, 1'b1);
-    registered.push_back(number);
-    next_frame_number++;
-    accepted_count++;
-    if (bands < FRAME_BANDS)
-      aborted_count++;
-    next_key = bands < FRAME_BANDS;
-    return number;
-  endfunction
-
+  // FRAMES
   // One band, then pix_frame_valid low on the next edge, which aborts the frame after band 0 is complete.
   function automatic void band_frame(int variant, real first_edge_at, int preamble);
-    post_job(BAND_PIXELS, preamble, 1'b1, variant, expect_frame(variant, 1), first_edge_at);
+    post_job(preamble, 0, BAND_PIXELS, 0, 1, variant, expect_frame(variant, 1), first_edge_at);
   endfunction
 
   function automatic void whole_frame(int variant, real first_edge_at);
-    post_job(FRAME_BANDS * BAND_PIXELS, 0, 1'b1, variant, expect_frame(variant, FRAME_BANDS), first_edge_at);
-  endfunction
-
-  function automatic void refused_frame(int variant, real first_edge_at, int preamble, int pixels);
-    post_job(pixels, preamble, 1'b1, variant, -1, first_edge_at);
-    dropped_count++;
+    post_job(0, 0, FRAME_BANDS * BAND_PIXELS, 0, 1, variant, expect_frame(variant, FRAME_BANDS), first_edge_at);
   endfunction
 
   // A frame that a reset cuts: pix_clk stops after its last pixel with no edge that ends the frame.
   function automatic void cut_frame(int variant, real first_edge_at);
-    post_job(CUT_PIXELS, 0, 1'b0, variant, -1, first_edge_at);
+    post_job(0, 0, CUT_PIXELS, 0, 0, variant, -1, first_edge_at);
   endfunction
-
-  function automatic void clear_expectations();
-    next_frame_number = 0;
-    next_key = 1'b1;
-    accepted_count = 0;
-    dropped_count = 0;
-    aborted_count = 0;
-    skip_threshold = 0;
-    registered.delete();
-  endfunction
-
-  // RING
-  typedef struct packed {
-    logic        valid;
-    logic [1:0]  operation;
-    logic [13:0] address;
-    logic [1:0]  outcome;
-    logic [63:0] data;
-    logic [63:0] mask;
-  } answer_t;
-
-  answer_t      ring_next = '0;             // answer to the command being shifted in
-  answer_t      ring_pending = '0;          // answer that the next frame shifts out
-  logic [79:0]  ring_command = '0;
-  logic [79:0]  ring_reply = '0;
-  logic [79:0]  last_answer = '0;
-  bit           ring_request = 1'b0;
-  bit           ring_on_core = 1'b0;        // test mode: shift core_stream on core_clk
-  real          ring_execute_at = 0.0;      // rising ring_clk edge that must execute the frame, 0 for any
-  real          ring_executed_at = 0.0;
-  int           answers_checked = 0;
-  logic [159:0] core_stream = '0;
-  int           core_mismatches = 0;
-  event         ring_last_bit;
-  event         ring_frame_done;
-
-  function automatic string operation_name(logic [1:0] operation);
-    case (operation)
-      REGISTER_READ: return "register read";
-      REGISTER_WRITE: return "register write";
-      TABLE_READ: return "table read";
-      default: return "table write";
-    endcase
-  endfunction
-
-  function automatic void check_answer(logic [79:0] answer);
-    string what;
-    if (!ring_pending.valid)
-      return;
-    what = $sformatf("%s of %03h", operation_name(ring_pending.operation), ring_pending.address);
-    answers_checked++;
-    if (!answer[78] || answer[77:64] != ring_pending.address)
-      fail($sformatf("answer to the %s: marker %0d address %03h", what, answer[78], answer[77:64]));
-    else if (ring_pending.outcome != EITHER && answer[79] != (ring_pending.outcome == REFUSED))
-      fail($sformatf("answer to the %s: error bit %0d", what, answer[79]));
-    else if (!answer[79] && ((answer[63:0] ^ ring_pending.data) & ring_pending.mask) != '0)
-      fail($sformatf("answer to the %s: data %016h, expected %016h", what, answer[63:0] & ring_pending.mask,
-                     ring_pending.data & ring_pending.mask));
-  endfunction
-
-  // Bits change and ring_out is sampled at the falling edge, so bit 79 of the answer is read before the first
-  // shift. The frame ends with ring_sel low for RING_GAP rising edges before the next one may start.
-  task automatic shift_frame();
-    real first_bit_at = ring_execute_at - 80.5 * RING_PERIOD;
-    @(negedge ring_clk);
-    if (ring_execute_at > 0.0) begin
-      while ($realtime < first_bit_at - 1.0)
-        @(negedge ring_clk);
-      if ($realtime > first_bit_at + 1.0)
-        fail($sformatf("ring frame meant to execute at %0.2f ns started too late", ring_execute_at));
-    end
-    for (int index = 79; index >= 0; index--) begin
-      ring_reply[index] = ring_out;
-      ring_sel = 1'b1;
-      ring_in = ring_command[index];
-      if (index == 0)
-        -> ring_last_bit;
-      @(negedge ring_clk);
-    end
-    ring_sel = 1'b0;
-    ring_in = 1'b0;
-    ring_executed_at = $realtime + RING_PERIOD / 2.0;
-    -> ring_frame_done;
-    check_answer(ring_reply);
-    last_answer = ring_reply;
-    ring_pending = ring_next;
-    ring_execute_at = 0.0;
-    repeat (RING_GAP - 1)
-      @(negedge ring_clk);
-  endtask
-
-  // In test mode the ring register shifts on core_clk. Once 80 bits are in, ring_out gives back the first of
-  // them, so the second half of the stream must see the first half come out.
-  task automatic shift_on_core();
-    @(negedge core_clk);
-    for (int index = 0; index < 160; index++) begin
-      if (index >= 80 && ring_out !== core_stream[239 - index])
-        core_mismatches++;
-      ring_sel = 1'b1;
-      ring_in = core_stream[159 - index];
-      @(negedge core_clk);
-    end
-    ring_sel = 1'b0;
-    ring_in = 1'b0;
-    repeat (RING_GAP)
-      @(negedge core_clk);
-  endtask
-
-  initial
-    forever begin
-      wait (ring_request);
-      if (ring_on_core)
-        shift_on_core();
-      else
-        shift_frame();
-      ring_request = 1'b0;
-    end
-
-  // The answer to a command is checked when the next frame shifts it out.
-  task automatic ring_access(logic [1:0] operation, logic [13:0] address, logic [63:0] data, logic [1:0] outcome,
-                             logic [63:0] expected, logic [63:0] mask, real execute_at);
-    ring_next = '{valid: 1'b1, operation: operation, address: address, outcome: outcome, data: expected,
-                  mask: mask};
-    ring_command = {operation, address, data};
-    ring_execute_at = execute_at;
-    ring_request = 1'b1;
-    wait (!ring_request);
-  endtask
-
-  task automatic reg_write(logic [13:0] address, logic [63:0] value, logic [1:0] outcome = SERVED,
-                           real execute_at = 0.0);
-    ring_access(REGISTER_WRITE, address, value, outcome, '0, '1, execute_at);
-  endtask
-
-  task automatic reg_read(logic [13:0] address, logic [63:0] expected, logic [1:0] outcome = SERVED,
-                          logic [63:0] mask = '1);
-    ring_access(REGISTER_READ, address, '0, outcome, expected, mask, 0.0);
-  endtask
-
-  task automatic table_write(int word, logic [63:0] value, real execute_at = 0.0);
-    ring_access(TABLE_WRITE, 14'(word), value, SERVED, '0, '1, execute_at);
-  endtask
-
-  task automatic table_read(int word, logic [63:0] expected);
-    ring_access(TABLE_READ, 14'(word), '0, SERVED, expected, '1, 0.0);
-  endtask
-
-  task automatic ring_flush();
-    reg_read(ID, 64'h0000_0000_F5C0_0100, SERVED, 64'h0000_0000_FFFF_FF00);
-  endtask
-
-  task automatic shift_in_test_mode(logic [79:0] pattern, logic [79:0] command);
-    core_stream = {pattern, command};
-    ring_on_core = 1'b1;
-    ring_request = 1'b1;
-    wait (!ring_request);
-    ring_on_core = 1'b0;
-  endtask
 
   // RESETS
-  task automatic hard_reset();
-    monitor.reset_begin();
-    rst_n = 1'b0;
-    ring_pending = '0;
-    wait_ns(RESET_NS);
-    rst_n = 1'b1;
-    release_edge = ring_edges;
-    ring_pending = '0;
-    clear_expectations();
-  endtask
-
   task automatic hard_reset_with_frame();
     hard_reset();
     refused_frame(12, 0.0, 4, WIDTH);
-  endtask
-
-  // pix_clk runs through the first reset of a run. From a random start the pixel side's reset can already be
-  // low, so it sees no falling edge, and only pix_clk edges clear it in simulation.
-  task automatic first_reset();
-    pix_free = 1'b1;
-    hard_reset();
-    pix_free = 1'b0;
-  endtask
-
-  // The ring domain leaves reset after two ring_clk edges, so the first frame is sampled from the third.
-  task automatic after_reset();
-    wait (ring_edges >= release_edge + 2);
-    monitor.reset_end();
-    if (out_valid || bist_done || bist_fail)
-      fail($sformatf("after reset out_valid %0d bist_done %0d bist_fail %0d", out_valid, bist_done, bist_fail));
   endtask
 
   // The first ring frame allowed reads a core register at its reset value of 0, and the frame sent right after the
@@ -512,70 +91,11 @@ module sleep_tb;
     reg_read(DROPPED_COUNT, 64'(dropped_count));
   endtask
 
-  // SOFT_RESET is set by one ring frame and cleared by the next, its shortest length. The refused frame's four
-  // low edges start when the soft reset has ended, four core_clk cycles after the clearing frame executes.
-  task automatic soft_reset_pulse();
-    monitor.reset_begin();
-    reg_write(CONTROL, 1);
-    fork
-      reg_write(CONTROL, 0);
-      begin
-        @(ring_frame_done);
-        clear_expectations();
-        refused_frame(9, ring_executed_at + 4.0 * core_period + 0.5, 4, WIDTH);
-      end
-    join
-    monitor.reset_end();
-  endtask
-
   // COMMON STEPS
-  task automatic identify();
-    logic [63:0] value;
-    reg_read(ID, '0, EITHER, '0);
-    ring_flush();
-    value = last_answer[63:0];
-    if (last_answer[79] || value[31:8] != 24'hF5C001 || value[7:0] < 2 || value[7:0] > 6)
-      fail($sformatf("ID reads %08h with error bit %0d", value[31:0], last_answer[79]));
-    else
-      monitor.set_predictors(int'(value[7:0]));
-  endtask
-
-  task automatic power_on();
-    first_reset();
-    after_reset();
-    identify();
-    reg_read(CONTROL, 0);
-    reg_read(STATUS, 0);
-  endtask
-
   task automatic load_unity_tables();
-    reg_write(TABLE_FILL, UNITY_WORD);
-    wait_core(FILL_CYCLES + 100);
-    reg_read(STATUS, 0);
+    fill_tables();
     table_read(0, UNITY_WORD);
     table_read(9599, UNITY_WORD);
-  endtask
-
-  // The pixel side takes ENABLE through a two-stage synchronizer, so four pix_clk edges follow the write before
-  // any frame whose acceptance is judged.
-  task automatic set_enable(bit enable);
-    reg_write(CORE_CONTROL, 64'(enable));
-    post_job(0, 4, 1'b0, 0, -1, 0.0);
-    wait_pixels();
-  endtask
-
-  task automatic expect_counts();
-    reg_read(FRAME_COUNT, 64'(accepted_count));
-    reg_read(DROPPED_COUNT, 64'(dropped_count));
-    reg_read(ERROR_COUNT, 64'(aborted_count));
-  endtask
-
-  task automatic check_frames();
-    monitor.flush();
-    wait_core(3);
-    foreach (registered[index])
-      monitor.expect_complete(registered[index]);
-    registered.delete();
   endtask
 
   // Time from the first pixel of a lone band to its last word, taken once the stream is surely over.
@@ -603,17 +123,9 @@ module sleep_tb;
       fail($sformatf("out_clk rose %0d times in an idle gap of %0d core_clk cycles", edges, cycles));
   endtask
 
-  task automatic wait_bist(int rises, string what);
-    longint start = core_cycle;
-    while (bist_rises == rises && core_cycle - start < 3 * BIST_CYCLES)
-      @(posedge core_clk);
-    if (bist_rises == rises)
-      fail($sformatf("%s: bist_done did not rise", what));
-    else if (bist_fail)
-      fail($sformatf("%s: bist_fail is high", what));
-    else
-      $display("sleep_tb: %s, bist_done rose %0d core cycles into the wait", what, core_cycle - start);
-  endtask
+  function automatic string summary_line();
+    return $sformatf("%0d ring answers checked, %0d bands decoded", answers_checked, monitor.bands_decoded);
+  endfunction
 
   // TEST WAKE
   task automatic test_wake();
@@ -731,7 +243,7 @@ module sleep_tb;
 
     // frame aborted after two pixels while asleep, then a key frame
     idle_gap(3000.0);
-    post_job(2, 0, 1'b1, 12, expect_frame(12, 0), 0.0);
+    post_job(0, 0, 2, 0, 1, 12, expect_frame(12, 0), 0.0);
     wait_pixels();
     idle_gap(3000.0);
     expect_counts();
@@ -999,7 +511,7 @@ module sleep_tb;
     wait_core(2000);
     reg_read(SKIP_THRESHOLD, 9);
     ring_flush();
-    post_job(0, 4, 1'b0, 0, -1, 0.0);
+    post_job(4, 0, 0, 0, 0, 0, -1, 0.0);
     wait_pixels();
     wait_bist(rises, "BIST after four pix_clk edges");
     if (bist_falls == falls)
@@ -1040,12 +552,8 @@ module sleep_tb;
 
   // RUN
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period));
-    random_state = 32'(seed) * 32'h2545_F491 + 32'h6A09_E667;
+    start_run();
     phase = random_fraction() * core_period / 4.0;
-    $display("sleep_tb: test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "wake": test_wake();
       "ring_asleep": test_ring_asleep();
@@ -1055,24 +563,5 @@ module sleep_tb;
     endcase
     finish_run();
   end
-
-  initial begin
-    #(WATCHDOG_NS);
-    $display("BENCH FAIL watchdog: test %s still running after %0.0f ns", test_name, WATCHDOG_NS);
-    $finish;
-  end
-
-  task automatic finish_run();
-    monitor.flush();
-    wait_core(3);
-    if (monitor.max_latency >= 0)
-      $display("sleep_tb: longest band latency %0d core cycles", monitor.max_latency);
-    $display("sleep_tb: %0d ring answers checked, %0d bands decoded", answers_checked, monitor.bands_decoded);
-    if (failures + monitor.failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d checks failed", failures + monitor.failures);
-    $finish;
-  endtask
 
 endmodule

@@ -168,7 +168,9 @@ off.
 The second and third benches are `[[extra_bench]]` tables of `signoff/fsc_chip.toml`. Sign-off's
 bench check runs the release bench alone, while its coverage and mutants checks run all three, so
 `signoff run signoff/fsc_chip.toml --only coverage` is the quick way to run `sleep_tb` and
-`repair_tb`. The third bench has four runs:
+`repair_tb`. Both include `tb/common/chip_bench.svh`, which holds what they share: the register map,
+clocks, pixel jobs, ring access, resets, expected frames and the run's start and end. The third
+bench has four runs:
 
 | Run | What it checks |
 |---|---|
