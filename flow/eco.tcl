@@ -217,6 +217,49 @@ set shift_hold_margin 0.06
 array set input_delay {sg13g2_dlygate4sd1_1,slow 0.20 sg13g2_dlygate4sd1_1,fast 0.09
   sg13g2_dlygate4sd3_1,slow 0.50 sg13g2_dlygate4sd3_1,fast 0.22}
 set input_delay_count 0
+
+# One sg13g2_dlygate4sd1_1 where it covers the need, else a chain of
+# sg13g2_dlygate4sd3_1. A cell counts up to 1.6 times its slow figure against
+# func setup, for the wire and the load that it drives. Where the setup slack
+# has no room for the whole sd3 chain, a chain of sd1 cells is taken if it
+# fits whole: in the first routed run of the design repairs, eight FIFO entry
+# inputs in shift mode needed 0.12 ns at the fast corner, one sd3 cell had
+# no room in their 0.9 ns of func setup, and two sd1 cells fit.
+proc chain_cells {cell need_slow need_fast} {
+  return [expr {max(int(ceil($need_slow / $::input_delay($cell,slow))),
+    int(ceil($need_fast / $::input_delay($cell,fast))))}]
+}
+
+proc chain_room {cell setup} {
+  if {$setup eq ""} {
+    return 1000000
+  }
+  return [expr {max(0, int(($setup - 0.2) / (1.6 * $::input_delay($cell,slow))))}]
+}
+
+proc delay_chain {need_slow need_fast setup name} {
+  set cell sg13g2_dlygate4sd1_1
+  if {$need_fast > $::input_delay($cell,fast) || $need_slow > $::input_delay($cell,slow)} {
+    set cell sg13g2_dlygate4sd3_1
+  }
+  set cells [chain_cells $cell $need_slow $need_fast]
+  set room [chain_room $cell $setup]
+  if {$room >= $cells} {
+    return [list $cell $cells]
+  }
+  if {$cell eq "sg13g2_dlygate4sd3_1"} {
+    set small sg13g2_dlygate4sd1_1
+    set small_cells [chain_cells $small $need_slow $need_fast]
+    if {[chain_room $small $setup] >= $small_cells} {
+      puts [format "%s: func setup %.3f ns leaves room for %d of %d sd3 cells, %d sd1 cells instead" \
+        $name $setup $room $cells $small_cells]
+      return [list $small $small_cells]
+    }
+  }
+  puts [format "%s: func setup %.3f ns leaves room for %d of %d cells" $name $setup $room $cells]
+  return [list $cell $room]
+}
+
 proc delay_tester_inputs {figures} {
   array unset ::tester_added
   set added 0
@@ -232,25 +275,12 @@ proc delay_tester_inputs {figures} {
     if {$need(slow) == 0.0 && $need(fast) == 0.0} {
       continue
     }
-    set cell sg13g2_dlygate4sd1_1
-    if {$need(fast) > $::input_delay($cell,fast) || $need(slow) > $::input_delay($cell,slow)} {
-      set cell sg13g2_dlygate4sd3_1
-    }
-    set cells 0
-    foreach corner {slow fast} {
-      set cells [expr {max($cells, int(ceil($need($corner) / $::input_delay($cell,$corner))))}]
-    }
-    # A cell counts up to 1.6 times its slow figure against func setup, for
-    # the wire and the load that it drives.
     set paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    set setup ""
     if {[llength $paths] > 0} {
       set setup [get_property [lindex $paths 0] slack]
-      set room [expr {max(0, int(($setup - 0.2) / (1.6 * $::input_delay($cell,slow))))}]
-      if {$room < $cells} {
-        puts [format "%s: func setup %.3f ns leaves room for %d of %d cells" $name $setup $room $cells]
-        set cells $room
-      }
     }
+    lassign [delay_chain $need(slow) $need(fast) $setup $name] cell cells
     if {$cells == 0} {
       continue
     }
@@ -326,19 +356,11 @@ proc delay_shift_endpoints {figures} {
     if {$pin eq "" || ($need(slow) == 0.0 && $need(fast) == 0.0)} {
       continue
     }
-    set cell sg13g2_dlygate4sd1_1
-    if {$need(fast) > $::input_delay($cell,fast) || $need(slow) > $::input_delay($cell,slow)} {
-      set cell sg13g2_dlygate4sd3_1
-    }
-    set cells 0
-    foreach corner {slow fast} {
-      set cells [expr {max($cells, int(ceil($need($corner) / $::input_delay($cell,$corner))))}]
-    }
     set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup < 1e6} {
-      set room [expr {max(0, int(($setup - 0.2) / (1.6 * $::input_delay($cell,slow))))}]
-      set cells [expr {min($cells, $room)}]
+    if {$setup ne "" && $setup >= 1e6} {
+      set setup ""
     }
+    lassign [delay_chain $need(slow) $need(fast) $setup $pin_name] cell cells
     puts [format "%s: shift hold need %.3f ns slow, %.3f ns fast, func setup %s; %d %s" \
       $pin_name $need(slow) $need(fast) $setup $cells $cell]
     set inst [sta::sta_to_db_inst [$pin instance]]
