@@ -81,6 +81,17 @@ named only from its own release run, one `make signoff` from a clean checkout wi
 itself, which has not yet been made; until then every figure in the table below is release 1.0's
 design (runs flow_8 and flow_9), and release 1.0 rebuilds from its own commit.
 
+**Design repairs.** Main also holds four repairs of the shutdown design, each with a test that
+failed before it: a pixel waits in the FIFO read register until its table word has returned, so a
+frame that follows an aborted frame after four low edges is corrected with its own words (bench
+`repair_tb`, run `abort_gap`); a frame aborted before its first pixel is counted in `FRAME_COUNT`
+and the frame number (`empty_frame`); a soft reset during BIST holds both SRAM enables low around
+the change of `A_BIST_EN` (`bist_reset`); and the coded-output registers take the soft reset
+through their D inputs, while the own check `soft_reset_timing` times the soft reset's assertion
+through the clear arcs to the SRAM pins, the pads and the registers outside it. The layout of these
+repairs is run repair_flow_1; until its record is in `runs/`, the figures above and below are
+those of shutdown_flow_3 and release 1.0.
+
 **Power figures' precision.** Release 1.0's power figures below were read from reports at the
 tool's default three significant digits, with the standard cells taken as the total less pads and
 macros, so each carries a rounding of up to about 0.05 mW. scripts/power_figures now reads reports
