@@ -17,7 +17,8 @@ plusargs = [
   "+test=test_hold",
 ]
 
-# Third bench: a frame right after an aborted frame, frames without a pixel, and a soft reset during BIST.
+# Third bench: a frame right after an aborted frame, frames without a pixel, a soft reset during BIST, both
+# resets during a band stream, and BIST faults in the macros that the release bench leaves clean.
 [[extra_bench]]
 top = "repair_tb"
 files = ["tb/fsc_bench_pkg.sv", "tb/fsc_monitor.sv", "tb/repair/repair_tb.sv"]
@@ -27,4 +28,6 @@ plusargs = [
   "+test=empty_frame",
   "+test=bist_reset +seed=1",
   "+test=bist_reset +seed=2",
+  "+test=reset_outputs",
+  "+test=bist_faults +sram_fault=25a",
 ]

@@ -19,6 +19,7 @@ module repair_tb;
 
   localparam logic [63:0] LINE_ERROR = 64'h1;
   localparam logic [63:0] FRAME_ERROR = 64'h2;
+  localparam int SOFT_CLEAR_CYCLES = 8;     // soft reset's ring edge to cleared outputs
 
   int points = 0;
   int failed_points = 0;
@@ -342,6 +343,223 @@ module repair_tb;
     point_done("whole BIST, tables reloaded and a band frame", earlier);
   endtask
 
+  // OUTPUT WATCH
+  // While output_watch is set, every change of the outputs and every core_clk edge is checked.
+  bit     output_watch = 1'b0;
+  int     watch_faults = 0;
+  longint last_word_cycle = -1000;
+
+  always @(out_valid, out_band_start, out_data, core_clk)
+    if (output_watch && (out_valid !== 1'b0 || out_band_start !== 1'b0 || out_data !== '0))
+      watch_faults++;
+
+  always @(negedge core_clk)
+    if (out_valid)
+      last_word_cycle = core_cycle;
+
+  function automatic string output_state();
+    return $sformatf("out_valid %b out_band_start %b out_data %04h", out_valid, out_band_start, out_data);
+  endfunction
+
+  function automatic void expect_quiet_outputs(string what);
+    if (out_valid !== 1'b0 || out_band_start !== 1'b0 || out_data !== '0)
+      fail($sformatf("%s: %s", what, output_state()));
+  endfunction
+
+  task automatic watch_outputs_begin();
+    watch_faults = 0;
+    output_watch = 1'b1;
+  endtask
+
+  task automatic watch_outputs_end(string what);
+    output_watch = 1'b0;
+    if (watch_faults != 0)
+      fail($sformatf("%s: outputs left 0 at %0d checks", what, watch_faults));
+  endtask
+
+  // OUTPUTS AT RST_N
+  // A band frame, then rst_n at its shortest length at a chosen word of the stream, 1 to 3 ns after a core_clk
+  // edge. words is the number of words that must have come out before, 0 to cut at the band start. Outputs must
+  // be 0 within 1 ns, before the next edge, and stay 0 while rst_n is low.
+  task automatic rst_n_in_stream(string what, int words);
+    int earlier = failure_total();
+    int variant = new_variant();
+    int first_word = monitor.words_seen;
+    longint start = core_cycle;
+    bit found = 1'b0;
+
+    post_job(4, 0, BAND_PIXELS, 0, 1, variant, expect_frame(variant, 1), 0.0);
+    while (!found && core_cycle - start < 4 * BAND_PIXELS) begin
+      @(posedge core_clk);
+      #(1.0);
+      if (words == 0)
+        found = out_band_start === 1'b1;
+      else
+        found = out_valid === 1'b1 && out_band_start === 1'b0 && out_data != '0
+                && monitor.words_seen - first_word >= words;
+    end
+    if (!found)
+      fail($sformatf("%s: the stream never reached the chosen word", what));
+    wait_ns(2.0 * random_fraction());
+    $display("repair_tb: rst_n falls with %s, %0d words out", output_state(), monitor.words_seen - first_word);
+
+    fork
+      hard_reset();
+      begin
+        wait (rst_n === 1'b0);
+        #(1.0);
+        expect_quiet_outputs($sformatf("%s, 1 ns after rst_n fell", what));
+        watch_outputs_begin();
+        wait (rst_n === 1'b1);
+        watch_outputs_end($sformatf("%s, rst_n low", what));
+      end
+    join
+    wait_pixels();
+    after_reset();
+    reg_read(CONTROL, 0);
+    reg_read(STATUS, 0);
+
+    band_after_reload();
+    expect_counts();
+    point_done(what, earlier);
+  endtask
+
+  // OUTPUTS AT THE SOFT RESET
+  // The write of SOFT_RESET = 1 executes drain cycles after the band's last pixel edge, while the stream is sent.
+  // The soft reset reaches the core within four cycles, as its end does, and up to four more with the tree
+  // stopped, so the outputs must be 0 within SOFT_CLEAR_CYCLES and stay 0 until the write of 0 executes.
+  task automatic soft_reset_in_stream(string what, int drain);
+    int earlier = failure_total();
+    int variant = new_variant();
+    int first_word = monitor.words_seen;
+    real first_edge = $realtime + 100.0;
+    real last_pixel = first_edge + (4 + BAND_PIXELS - 1) * 2.0 * pix_half;
+    real execute_at = last_pixel + drain * core_period;
+    longint executed_cycle;
+
+    execute_at = RING_PERIOD * $ceil((execute_at - RING_PERIOD / 2.0) / RING_PERIOD) + RING_PERIOD / 2.0;
+    post_job(4, 0, BAND_PIXELS, 0, 1, variant, expect_frame(variant, 1), first_edge);
+    monitor.reset_begin();
+    fork
+      reg_write(CONTROL, 1, SERVED, execute_at);
+      begin
+        wait_until(execute_at);
+        executed_cycle = core_cycle;
+        if (monitor.words_seen == first_word || core_cycle - last_word_cycle > 32)
+          fail($sformatf("%s: no band stream when the soft reset was written", what));
+        $display("repair_tb: soft reset written with %s, %0d words out", output_state(),
+                 monitor.words_seen - first_word);
+        wait_core(SOFT_CLEAR_CYCLES);
+        #(1.0);
+        expect_quiet_outputs($sformatf("%s, %0d core cycles after the soft reset", what, SOFT_CLEAR_CYCLES));
+        watch_outputs_begin();
+      end
+    join
+    wait_pixels();
+
+    fork
+      reg_write(CONTROL, 0);
+      begin
+        @(ring_frame_done);
+        wait_until(ring_executed_at);
+        watch_outputs_end($sformatf("%s, soft reset in force", what));
+        clear_expectations();
+        refused_frame(REFUSED_VARIANT, ring_executed_at + 4.0 * core_period + 0.5, 4, WIDTH);
+      end
+    join
+    monitor.reset_end();
+    wait_pixels();
+    reg_read(CONTROL, 0);
+
+    // tables kept, ENABLE and a band frame
+    set_enable(1'b1);
+    variant = new_variant();
+    post_job(0, 0, BAND_PIXELS, 0, 1, variant, expect_frame(variant, 1), 0.0);
+    wait_pixels();
+    wait_core(DRAIN_CYCLES);
+    check_frames();
+    expect_counts();
+    point_done(what, earlier);
+  endtask
+
+  // TEST RESET_OUTPUTS
+  task automatic test_reset_outputs();
+    power_on();
+    load_tables();
+    set_enable(1'b1);
+
+    rst_n_in_stream("rst_n at the band start", 0);
+    rst_n_in_stream("rst_n at word 2 of the stream", 1);
+    rst_n_in_stream("rst_n at word 150 of the stream", 150);
+    rst_n_in_stream("rst_n at word 400 of the stream", 400);
+
+    for (int drain = 40; drain <= 840; drain += 400)
+      soft_reset_in_stream($sformatf("soft reset %0d cycles after the last pixel", drain), drain);
+    ring_flush();
+  endtask
+
+  // TEST BIST_FAULTS
+  // The models move the stuck cell at every BIST start and stick it at the other value in the second BIST, so
+  // two runs meet both values. rst_n follows the second and a soft reset the third, and each clears the result.
+  int bist_falls = 0;
+
+  always @(negedge bist_done)
+    bist_falls++;
+
+  task automatic test_bist_faults();
+    logic [9:0] faulty = '0;
+    logic [63:0] status;
+    if (!$value$plusargs("sram_fault=%h", faulty) || faulty == '0)
+      fail("test bist_faults needs +sram_fault with a nonzero mask");
+    status = 64'({faulty, 2'b11});
+    power_on();
+    pix_free = 1'b1;
+
+    for (int pass = 1; pass <= 3; pass++) begin
+      int earlier = failure_total();
+      int rises = bist_rises;
+      int falls = bist_falls;
+      bit was_done = bist_done;
+      longint start = core_cycle;
+      string what = $sformatf("BIST %0d with faults %03h", pass, faulty);
+
+      reg_write(CORE_CONTROL, 4);
+      reg_read(STATUS, 1, SERVED, 64'h1);
+      reg_read(BIST_STATUS, 0, REFUSED);
+      ring_flush();
+      while (bist_rises == rises && core_cycle - start < 3 * BIST_CYCLES)
+        @(posedge core_clk);
+      if (bist_rises == rises)
+        fail($sformatf("%s: bist_done did not rise", what));
+      if (was_done && bist_falls == falls)
+        fail($sformatf("%s: bist_done did not fall when BIST started", what));
+      if (bist_done !== 1'b1 || bist_fail !== 1'b1)
+        fail($sformatf("%s: bist_done %b bist_fail %b", what, bist_done, bist_fail));
+      reg_read(BIST_STATUS, status);
+      reg_read(STATUS, 0);
+      ring_flush();
+      point_done(what, earlier);
+
+      if (pass >= 2) begin
+        earlier = failure_total();
+        if (pass == 2) begin
+          hard_reset();
+          after_reset();
+        end else begin
+          soft_reset_pulse();
+          ring_flush();
+        end
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+          fail($sformatf("bist_done %b bist_fail %b after the reset", bist_done, bist_fail));
+        reg_read(BIST_STATUS, 0);
+        reg_read(STATUS, 0);
+        ring_flush();
+        point_done(pass == 2 ? "BIST result after rst_n" : "BIST result after the soft reset", earlier);
+      end
+    end
+    pix_free = 1'b0;
+  endtask
+
   // RUN
   initial begin
     start_run();
@@ -349,6 +567,8 @@ module repair_tb;
       "abort_gap": test_abort_gap();
       "empty_frame": test_empty_frame();
       "bist_reset": test_bist_reset();
+      "reset_outputs": test_reset_outputs();
+      "bist_faults": test_bist_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
