@@ -377,16 +377,16 @@ release GDS in a run of its own (runs/drc_extra_8.txt).
    * - Item
      - flow_8
      - Effect on the board or tester
-   * - Clock shutdown between frames (next release)
-     - RTL, its bench and the tree script on main; the latest development layout is
-       shutdown_flow_3 (not a release run, runs/shutdown_flow_3.rst). ``out_clk`` keeps running,
+   * - Clock shutdown between frames and the design repairs (next release)
+     - RTL, its benches and the tree script on main; the latest development layout is
+       repair_flow_1 (not a release run, runs/repair_flow_1.rst). ``out_clk`` keeps running,
        so the host sees no change at the pins, but the forwarded clock takes a branch of its own
-       ahead of the master gate, whose pad input now leads the output registers by 1.209 ns
+       ahead of the master gate, whose pad input now leads the output registers by 1.178 ns
        (flow_8: 1.036 ns)
-     - in that layout the coded output's board setup at 10 pF is +3.785 ns (slow) and its board hold
-       +0.048 ns (fast), against +4.057 and +0.029 ns in flow_8; the readout bus's setup is
-       +0.428 ns (flow_8: +0.695 ns) and the tester inputs' hold in shift mode +0.097 ns at worst
-       (runs/interface_timing_shutdown_3.txt). The figures of the release run of the change
+     - in that layout the coded output's board setup at 10 pF is +3.810 ns (slow) and its board hold
+       +0.034 ns (fast), against +4.057 and +0.029 ns in flow_8; the readout bus's setup is
+       +0.335 ns (flow_8: +0.695 ns) and the tester inputs' hold in shift mode +0.075 ns at worst
+       (runs/interface_timing_repair_1.txt). The figures of the release run of the change
        replace these, and until then the table above stands for release 1.0 only
    * - Final netlist against the RTL (sign-off's rtl check)
      - open inside the full sign-off run (550 of 6,078 registers reported, through registers that

@@ -217,3 +217,11 @@ reached global or detailed routing.
      - 0
      - 0 router violations, DRC clean
      - 736,581
+   * - repair_flow_1
+     - development build of commit 290c7cf (the four design repairs) from the RTL to GDS and views, then the sign-off command with ``--record`` (not a release run): SIGNOFF OPEN, 28 checks passed, rtl open under its ``tool:`` row, ``make rtl-alone`` passed; every own check passed, soft-reset timing included; power 19.84/9.44/8.54/0.37 mW
+     - +0.335 (sign-off)
+     - 
+     - +0.227 (func, slow); +0.034 (coded output); +0.059 (shift)
+     - 0
+     - 0 router violations, DRC clean
+     - 739,152

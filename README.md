@@ -65,32 +65,35 @@ sleep control `clock_sleep`, the pixel input's and register ring's wake outputs,
 `sleep_tb` for the shutdown's races and resets, the tree script that places the master gate at
 the trunk head and builds the always-on and `out_clk` branches and an own leaf for each SRAM, the
 ECO that keeps the tree's levels, and the documents. The release bench is unchanged and passes on
-this RTL (runs/shutdown_rtl_1.rst). Three development runs of the whole layout have been made
-beside other work; none is a release run. shutdown_flow_1 missed shift-mode hold, two SRAM clock
-leads and two slew limits, and shutdown_flow_2 missed insertion and skew after its ECO
-(runs/shutdown_flow_1.rst, runs/shutdown_flow_2.rst). shutdown_flow_3 (runs/shutdown_flow_3.rst),
-the current design built from the RTL, meets every clock target: `core_clk` insertion 3.297 ns,
-register skew 0.487 ns, 0.491 ns with the SRAM clock pins, every SRAM clock pin 0.137 to 0.225 ns
-ahead of the registers' mean against the planned 0.2 ns. Its standard-cell power is 19.64 mW at full
-load, 9.36 mW in the static scene, 8.47 mW in the still scene and 0.37 mW idle, 0.65 mW on average
-at 60 Hz (runs/power_split_shutdown_3.rst splits it by unit and clock subtree). Its sign-off run
-ended in SIGNOFF OPEN: 28 checks passed and only the `rtl` check is open, under its `tool:` row as
-in release 1.0; `make rtl-alone` and every own check passed.
-The record of sign-off figures (`runs/signoff.csv`) was renewed from that run. Release 1.1 is
-named only from its own release run, one `make signoff` from a clean checkout with the machine to
-itself, which has not yet been made; until then every figure in the table below is release 1.0's
-design (runs flow_8 and flow_9), and release 1.0 rebuilds from its own commit.
+this RTL (runs/shutdown_rtl_1.rst). Development runs of the whole layout were made beside other
+work, and none is a release run: shutdown_flow_1 and shutdown_flow_2 missed clock targets and
+shift-mode hold (runs/shutdown_flow_1.rst, runs/shutdown_flow_2.rst), and shutdown_flow_3 met every
+target with the design before the repairs below (runs/shutdown_flow_3.rst).
 
 **Design repairs.** Main also holds four repairs of the shutdown design, each with a test that
-failed before it: a pixel waits in the FIFO read register until its table word has returned, so a
-frame that follows an aborted frame after four low edges is corrected with its own words (bench
-`repair_tb`, run `abort_gap`); a frame aborted before its first pixel is counted in `FRAME_COUNT`
-and the frame number (`empty_frame`); a soft reset during BIST holds both SRAM enables low around
-the change of `A_BIST_EN` (`bist_reset`); and the coded-output registers take the soft reset
-through their D inputs, while the own check `soft_reset_timing` times the soft reset's assertion
-through the clear arcs to the SRAM pins, the pads and the registers outside it. The layout of these
-repairs is run repair_flow_1; until its record is in `runs/`, the figures above and below are
-those of shutdown_flow_3 and release 1.0.
+failed before it:
+
+- A pixel waits in the FIFO read register until its table word has returned, so a frame that
+  follows an aborted frame after four low edges is corrected with its own words (third bench
+  `repair_tb`, run `abort_gap`).
+- A frame aborted before its first pixel is counted in `FRAME_COUNT` and the frame number
+  (`empty_frame`).
+- A soft reset during BIST holds both SRAM enables low around the change of `A_BIST_EN`
+  (`bist_reset`).
+- The coded-output registers take the soft reset through their D inputs, and the own check
+  `soft_reset_timing` times the soft reset's assertion through the clear arcs to the SRAM pins, the
+  pads and the registers outside it (it found -0.54 ns before the repair).
+
+repair_flow_1 (runs/repair_flow_1.rst), a development run of commit 290c7cf built from the RTL to
+the filled GDS and views, lays out main as it stands. Its ECO is the flow's own stage, with commit
+44f3e72's choice of delay cells for shift-mode hold. No ECO script or patch outside the flow exists,
+so none was left behind. Its sign-off run ended in **SIGNOFF OPEN**. 28 checks passed and only the `rtl` check is open, under its `tool:` row as in release 1.0 (549 of 6,114 registers reported inside the full run).
+`make rtl-alone` passed (112 s), and every own check passed, `soft_reset_timing` included (worst
+setup +0.219 ns, hold +0.557 ns). Every target of the specification is met in that run (right-hand
+column below). Its standard-cell power is 19.84 mW at full load, 9.44 mW in the static scene,
+8.54 mW in the still scene and 0.37 mW idle, 0.65 mW on average at 60 Hz. Release 1.1 is named only
+from its own release run, one `make signoff` from a clean checkout with the machine to itself,
+which has not been made.
 
 **Power figures' precision.** Release 1.0's power figures below were read from reports at the
 tool's default three significant digits, with the standard cells taken as the total less pads and
@@ -100,28 +103,28 @@ this way gives 20.12 mW at full load, 9.55 mW static, 8.63 mW still and 2.75 mW 
 (runs/shutdown_flow_3.rst); every target stays met, and the table keeps the figures of the release
 run as recorded.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (flow_8) | Main (repair_flow_1) |
 |---|---|---|---|
-| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | flow_8 |
-| Hold | met at slow and fast | func and bist +0.029 ns (fast), +0.197 ns (slow); shift hold and removal +0.062 ns (fast), +0.145 ns (slow) | flow_8 |
-| Insertion delay | at most 3.5 ns from the pad | core_clk 3.140 ns to the registers, 3.244 ns to the latest SRAM clock pin; pix_clk 1.332 ns, ring_clk 1.818 ns, extracted | flow_8 |
-| Skew | at most 0.6 ns | core_clk 0.449 ns in func, bist and shift, 0.594 ns with the SRAM clock pins; pix_clk 0.235, ring_clk 0.234 | flow_8 |
-| Clock-pin slew | at most 150 ps at typical | 83.9 ps worst, no pin over | flow_8 |
-| Band cycles, first to last word | at most 1,408 | 1,310 | flow_8 (bench) |
-| Band latency, last pixel to first word | at most 16 core cycles | 12 | flow_8 (bench) |
-| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 | flow_8 (synthesis) |
-| Core utilization | 53% | 52.3% (cells and macros over the core) | flow_8 |
-| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | flow_8 |
-| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | flow_8 |
-| Idle power / full load | at most 15% | 2.69 mW, 13.4% | flow_8 |
-| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | flow_8 |
-| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | flow_8 |
-| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.72 mW (sign-off power check) | flow_8 |
-| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | flow_8 |
-| Electrical | no pin over a limit | none over a limit in any mode or corner | flow_8 |
-| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | flow_8 |
-| DRC, LVS | clean | clean (the kit's DRC deck as at its release); clean with its extra rules too, in a run of its own on this GDS (runs/drc_extra_8.txt) | flow_8 |
-| Final netlist against the RTL | proved | open inside the full sign-off run; the same check alone proves every register (`tool:` row) | flow_8 |
+| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | +0.335 ns in func and bist (sign-off); typical +2.766, fast +4.076 |
+| Hold | met at slow and fast | func and bist +0.029 ns (fast), +0.197 ns (slow); shift hold and removal +0.062 ns (fast), +0.145 ns (slow) | func and bist +0.034 ns (fast, `out_valid` at the board), +0.227 ns (slow); shift +0.059 ns (fast), +0.173 ns (slow) |
+| Insertion delay | at most 3.5 ns from the pad | core_clk 3.140 ns to the registers, 3.244 ns to the latest SRAM clock pin; pix_clk 1.332 ns, ring_clk 1.818 ns, extracted | core_clk 3.257 ns to the registers; pix_clk 1.502 ns, ring_clk 1.864 ns |
+| Skew | at most 0.6 ns | core_clk 0.449 ns in func, bist and shift, 0.594 ns with the SRAM clock pins; pix_clk 0.235, ring_clk 0.234 | core_clk 0.497 ns, 0.515 ns with the SRAM clock pins; pix_clk 0.256, ring_clk 0.239 |
+| Clock-pin slew | at most 150 ps at typical | 83.9 ps worst, no pin over | 78.8 ps worst at typical, no pin over |
+| Band cycles, first to last word | at most 1,408 | 1,310 (bench) | 1,310 (bench) |
+| Band latency, last pixel to first word | at most 16 core cycles | 12 (bench) | 12 (bench) |
+| Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 (synthesis) | 32,173 at NUM_PREDICTORS = 6 |
+| Core utilization | 53% | 52.3% (cells and macros over the core) | 52.3% |
+| Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | 16,467,364 um2 |
+| Flops behind a clock gate | at least 90% | 98.1% of 6,076 | 99.4% of 6,106 |
+| Idle power / full load | at most 15% | 2.69 mW, 13.4% | 0.37 mW, 1.9% |
+| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | 9.44 mW, 47.6% at 90.7% skipped; still scene 8.54 mW, 43.0% |
+| SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | 2.90% worst (`u_tab4`) |
+| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.72 mW (sign-off power check) | standard cells 19.84 mW (typical, extracted); whole chip 64.30 mW (sign-off power check) |
+| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | 0.25% (sign-off's ir check); 0.86% VDD, 0.67% VSS at the BIST activity |
+| Electrical | no pin over a limit | none over a limit in any mode or corner | none over a limit in any mode or corner |
+| Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | 4 chains of 1,520 to 1,521 flops shift through |
+| DRC, LVS | clean | clean (the kit's DRC deck as at its release); clean with its extra rules too, in a run of its own on this GDS (runs/drc_extra_8.txt) | clean (the kit's deck as at its release); the extra rules were not run on this GDS |
+| Final netlist against the RTL | proved | open inside the full sign-off run; the same check alone proves every register (`tool:` row) | open inside the full sign-off run; the same check alone proves every register (`tool:` row) |
 
 The power figures are at the typical corner on the final database with its extracted SPEF; the
 windows are in runs/flow_7.rst (flow_8 repeats flow_7's design and figures), and the latest split by
