@@ -1,8 +1,11 @@
 Layout of the design repairs (development run repair_flow_1)
 ============================================================
 
-``make gds views THREADS=8`` from an empty build folder in a checkout of commit 290c7cf, then the
+``make gds views THREADS=8`` from an empty build folder in a development checkout, then the
 sign-off command with ``--record``, ``make rtl-alone`` and the own checks on its final database.
+The flow's inputs equal those of commit 290c7cf: the flow started with the RTL of commit 926728c,
+its ECO stage ran again with the script of commit 44f3e72, and the later commits change benches
+and documents only. The sign-off run was made on commit 290c7cf.
 The design holds four repairs against shutdown_flow_3's:
 
 - The correction holds a pixel in the FIFO read register until the table word of its queue slot
@@ -29,7 +32,7 @@ clock-tree database (+0.365 ns at ``u_clock_sleep.awake`` through ``fifo_valid``
 
 It is a development run, not a release run: the own checks, the interface slacks and the clock
 report ran beside its sign-off run, and a check of the CI command (``make ci THREADS=4`` in a clean
-clone) and the bench helpers' simulations ran beside its flow.
+clone) and bench simulations ran beside its flow.
 
 .. image:: layout_repair_1.png
    :width: 420
