@@ -521,7 +521,6 @@ module fsc_core #(
   sram_2048x64 u_tab0 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (tab_sram_req[0]),
     .we         (tab_sram_we),
     .addr       (tab_sram_addr),
@@ -539,7 +538,6 @@ module fsc_core #(
   sram_2048x64 u_tab1 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (tab_sram_req[1]),
     .we         (tab_sram_we),
     .addr       (tab_sram_addr),
@@ -557,7 +555,6 @@ module fsc_core #(
   sram_2048x64 u_tab2 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (tab_sram_req[2]),
     .we         (tab_sram_we),
     .addr       (tab_sram_addr),
@@ -575,7 +572,6 @@ module fsc_core #(
   sram_2048x64 u_tab3 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (tab_sram_req[3]),
     .we         (tab_sram_we),
     .addr       (tab_sram_addr),
@@ -593,7 +589,6 @@ module fsc_core #(
   sram_2048x64 u_tab4 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (tab_sram_req[4]),
     .we         (tab_sram_we),
     .addr       (tab_sram_addr),
@@ -611,7 +606,6 @@ module fsc_core #(
   sram_2048x64 u_ref0 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (ref0_req),
     .we         (ref0_we),
     .addr       (ref0_addr),
@@ -629,7 +623,6 @@ module fsc_core #(
   sram_2048x64 u_ref1 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (ref1_req),
     .we         (ref1_we),
     .addr       (ref1_addr),
@@ -647,7 +640,6 @@ module fsc_core #(
   sram_2048x64 u_ref2 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (ref2_req),
     .we         (ref2_we),
     .addr       (ref2_addr),
@@ -665,7 +657,6 @@ module fsc_core #(
   sram_512x64 u_band0 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (band0_req),
     .we         (band0_we),
     .addr       (band0_addr),
@@ -683,7 +674,6 @@ module fsc_core #(
   sram_512x64 u_band1 (
     .clk        (core_gated_clk),
     .rst_n      (core_rst_n),
-    .hard_rst_n (core_hard_rst_n),
     .req        (band1_req),
     .we         (band1_we),
     .addr       (band1_addr),

@@ -2,7 +2,6 @@
 module sram_2048x64 (
   input  logic        clk,
   input  logic        rst_n,      // core domain, soft reset included
-  input  logic        hard_rst_n, // core domain, rst_n only
 
   input  logic        req,
   input  logic        we,
@@ -67,23 +66,18 @@ module sram_2048x64 (
   // BIST ENABLE AND GUARD
   // A_BIST_EN has no timing arc in the Liberty, so it comes from a local flop.
   // Both enables stay low from one cycle before to two cycles after its change.
-  // These three flops take hard_rst_n, which leaves the soft reset out. A soft reset
-  // clears bist_mode_q, so the guard drops both enables before A_BIST_EN falls.
+  // These three flops have no reset. Either reset clears bist_mode_q, so the guard drops
+  // both enables at once and A_BIST_EN falls on the next clock edge, because core_clk
+  // runs through every reset.
   logic bist_en;
   logic bist_en_d1;
   logic bist_en_d2;
   logic guard;
 
-  always_ff @(posedge clk or negedge hard_rst_n) begin
-    if (!hard_rst_n) begin
-      bist_en <= 1'b0;
-      bist_en_d1 <= 1'b0;
-      bist_en_d2 <= 1'b0;
-    end else begin
-      bist_en <= bist_mode_q;
-      bist_en_d1 <= bist_en;
-      bist_en_d2 <= bist_en_d1;
-    end
+  always_ff @(posedge clk) begin
+    bist_en <= bist_mode_q;
+    bist_en_d1 <= bist_en;
+    bist_en_d2 <= bist_en_d1;
   end
 
   assign bist_busy = bist_mode || bist_mode_q || bist_en;
