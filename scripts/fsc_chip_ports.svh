@@ -20,7 +20,12 @@ wire  [3:0]  scan_out;
 wire         bist_done;
 wire         bist_fail;
 
+// Benches on the RTL may define NUM_PREDICTORS. A netlist has no parameter, so its benches leave it undefined.
+`ifdef NUM_PREDICTORS
+fsc_chip #(.NUM_PREDICTORS(`NUM_PREDICTORS)) dut (
+`else
 fsc_chip dut (
+`endif
   .pix_clk         (pix_clk),
   .pix_data        (pix_data),
   .pix_line_valid  (pix_line_valid),

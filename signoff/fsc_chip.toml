@@ -17,7 +17,7 @@ plusargs = [
   "+test=test_hold",
 ]
 
-# Third bench: a frame right after an aborted frame, frames without a pixel, a soft reset during BIST, both
+# Third bench: a frame right after an aborted frame, frames without a pixel, each reset during BIST, both
 # resets during a band stream, and BIST faults in the macros that the release bench leaves clean.
 [[extra_bench]]
 top = "repair_tb"
@@ -28,6 +28,16 @@ plusargs = [
   "+test=empty_frame",
   "+test=bist_reset +seed=1",
   "+test=bist_reset +seed=2",
+  "+test=bist_hard_reset +seed=1",
+  "+test=bist_hard_reset +seed=2",
   "+test=reset_outputs",
   "+test=bist_faults +sram_fault=25a",
 ]
+
+# The third bench's rst_n during BIST once more, on a chip built with two predictors.
+[[extra_bench]]
+top = "repair_tb"
+files = ["tb/fsc_bench_pkg.sv", "tb/fsc_monitor.sv", "tb/repair/repair_tb.sv"]
+inc = ["scripts", "tb/common"]
+defines = ["NUM_PREDICTORS=2"]
+plusargs = ["+test=bist_hard_reset +seed=3"]

@@ -343,6 +343,91 @@ module repair_tb;
     point_done("whole BIST, tables reloaded and a band frame", earlier);
   endtask
 
+  // TEST BIST_HARD_RESET
+  // rst_n at its shortest length cuts BIST at points spread over the 15,000 cycles after STATUS has shown it
+  // running, with ENABLE at 1. As for the soft reset, the models stop the run on an enable high next to a change
+  // of A_BIST_EN. pix_clk runs through the reset in even trials and is stopped in odd ones.
+  localparam int HARD_RESET_TRIALS = 6;
+  localparam int HARD_RESET_SPAN = 15000;
+
+  // tables, a refused frame and a band frame, which leave every counter and ERROR_STATUS.FRAME nonzero
+  task automatic tables_and_counts();
+    int variant;
+    load_tables();
+    refused_frame(REFUSED_VARIANT, 0.0, 4, WIDTH);
+    wait_pixels();
+    set_enable(1'b1);
+    variant = new_variant();
+    post_job(0, 0, BAND_PIXELS, 0, 1, variant, expect_frame(variant, 1), 0.0);
+    wait_pixels();
+    wait_core(DRAIN_CYCLES);
+    check_frames();
+    expect_counts();
+    reg_read(ERROR_STATUS, FRAME_ERROR);
+    reg_write(SKIP_THRESHOLD, 37);
+    reg_write(DRIFT_SHIFT, 3);
+    skip_threshold = 37;
+  endtask
+
+  task automatic registers_after_rst_n();
+    identify();
+    reg_read(CONTROL, 0);
+    reg_read(STATUS, 0);
+    reg_read(CORE_CONTROL, 0);
+    reg_read(SKIP_THRESHOLD, 0);
+    reg_read(DRIFT_SHIFT, 0);
+    reg_read(ERROR_STATUS, 0);
+    reg_read(BIST_STATUS, 0);
+    expect_counts();
+  endtask
+
+  task automatic test_bist_hard_reset();
+    int span = HARD_RESET_SPAN / HARD_RESET_TRIALS;
+    int rises;
+    int earlier;
+
+    power_on();
+    tables_and_counts();
+
+    for (int trial = 0; trial < HARD_RESET_TRIALS; trial++) begin
+      int    cycles = trial * span + int'(random_fraction() * span);
+      real   fraction = random_fraction();
+      string what = $sformatf("trial %0d, rst_n %0.3f cycles after STATUS read BIST running", trial,
+                              cycles + fraction);
+      earlier = failure_total();
+      rises = bist_rises;
+
+      // BIST_START with ENABLE kept, and the STATUS answer shifted out
+      pix_free = 1'b1;
+      reg_write(CORE_CONTROL, 5);
+      reg_read(STATUS, 1, SERVED, 64'h1);
+      ring_flush();
+
+      wait_core(cycles);
+      wait_ns(fraction * core_period);
+      $display("repair_tb: %s", what);
+      pix_free = trial % 2 == 0;
+      hard_reset();
+      after_reset();
+      pix_free = 1'b0;
+      if (bist_rises != rises)
+        fail($sformatf("%s: BIST ended before rst_n", what));
+
+      // registers, tables and a key frame as after any rst_n
+      registers_after_rst_n();
+      tables_and_counts();
+      point_done(what, earlier);
+    end
+
+    // whole BIST, then tables and a frame
+    earlier = failure_total();
+    whole_bist("BIST after the rst_n pulses");
+    band_after_reload();
+    expect_counts();
+    ring_flush();
+    point_done("whole BIST after the rst_n pulses, tables reloaded and a band frame", earlier);
+  endtask
+
   // OUTPUT WATCH
   // While output_watch is set, every change of the outputs and every core_clk edge is checked.
   bit     output_watch = 1'b0;
@@ -567,6 +652,7 @@ module repair_tb;
       "abort_gap": test_abort_gap();
       "empty_frame": test_empty_frame();
       "bist_reset": test_bist_reset();
+      "bist_hard_reset": test_bist_hard_reset();
       "reset_outputs": test_reset_outputs();
       "bist_faults": test_bist_faults();
       default: fail($sformatf("unknown test %s", test_name));
