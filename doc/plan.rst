@@ -691,11 +691,17 @@ sticky fail bit, so few wires cross the die. The 512x64 wrappers ignore addresse
 wrapper registers ``A_BIST_EN`` locally, because the macro's Liberty has no timing arc on it, and
 holds ``A_MEN`` and ``A_BIST_MEN`` low around every change of it. ``A_DLY`` is tied to 1.
 
-The ``A_BIST_EN`` flop and the two delay stages of its guard are cleared by ``rst_n`` alone. A soft
-reset during BIST clears ``mem_bist`` and the rest of each wrapper, so both enables fall at once and
-``A_BIST_EN`` follows through the guard one cycle later, as at the normal end of BIST. The soft
-reset lasts far longer than those three cycles. ``rst_n`` clears them all at once and may break the
-rule, just as it may cut a table access.
+The ``A_BIST_EN`` flop and the two delay stages of its guard have no reset. Either reset during
+BIST (``rst_n`` or the soft reset) clears ``mem_bist`` and the wrapper's broadcast stage, so both
+enables fall at once and ``A_BIST_EN`` follows through the guard one ``core_clk`` edge later, as at
+the normal end of BIST. ``core_clk`` runs through both resets, and each lasts far longer than the
+three cycles that the guard takes, so the rule holds at every reset. ``rst_n`` may still cut a
+table access (section Reset and clocks of the interface specification).
+
+Note that ``rst_n`` is asserted without regard to ``core_clk``, so the ``A_BIST_EN`` flop can take
+its first low input too close to an edge and resolve one cycle late. Both enables stay low through
+the whole reset, because every request and the broadcast stage are cleared with it, so the change
+still falls between idle edges.
 
 BIST leaves the tables and the reference undefined. The host reloads the tables and the next frame
 is a key frame. BIST on all ten macros draws about six times the SRAM power of full load, so the IR

@@ -70,7 +70,7 @@ work, and none is a release run: shutdown_flow_1 and shutdown_flow_2 missed cloc
 shift-mode hold (runs/shutdown_flow_1.rst, runs/shutdown_flow_2.rst), and shutdown_flow_3 met every
 target with the design before the repairs below (runs/shutdown_flow_3.rst).
 
-**Design repairs.** Main also holds four repairs of the shutdown design, each with a test that
+**Design repairs.** Main also holds five repairs of the shutdown design, each with a test that
 failed before it:
 
 - A pixel waits in the FIFO read register until its table word has returned, so a frame that
@@ -78,8 +78,9 @@ failed before it:
   `repair_tb`, run `abort_gap`).
 - A frame aborted before its first pixel is counted in `FRAME_COUNT` and the frame number
   (`empty_frame`).
-- A soft reset during BIST holds both SRAM enables low around the change of `A_BIST_EN`
-  (`bist_reset`).
+- Either reset during BIST, `rst_n` or the soft reset, holds both SRAM enables low around the
+  change of `A_BIST_EN`, because its flop and guard stages have no reset and follow the cleared
+  broadcast stage on `core_clk` edges (`bist_reset`, `bist_hard_reset`).
 - The coded-output registers take the soft reset through their D inputs, and the own check
   `soft_reset_timing` times the soft reset's assertion through the clear arcs to the SRAM pins, the
   pads and the registers outside it (it found -0.54 ns before the repair).
