@@ -70,7 +70,7 @@ work, and none is a release run: shutdown_flow_1 and shutdown_flow_2 missed cloc
 shift-mode hold (runs/shutdown_flow_1.rst, runs/shutdown_flow_2.rst), and shutdown_flow_3 met every
 target with the design before the repairs below (runs/shutdown_flow_3.rst).
 
-**Design repairs.** Main also holds five repairs of the shutdown design, each with a test that
+**Design repairs.** Main also holds these repairs of the shutdown design, each with a test that
 failed before it:
 
 - A pixel waits in the FIFO read register until its table word has returned, so a frame that
