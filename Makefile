@@ -27,7 +27,7 @@ early: build/flow/4_1_gpl.odb
 floorplan-check: build/flow/4_1_gpl.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: model-test bench ci-flow early floorplan-check
+ci: model-test bench bench-predictors ci-flow early floorplan-check
 
 # FULL SIGN-OFF
 # Rebuilds every stage from the RTL to the GDS and the hand-off views, then runs the sign-off

@@ -4,7 +4,7 @@
 # joined into build/checks/pending_rows.txt for signoff/pending.
 
 CHECKS_DIR := build/checks
-OWN_CHECKS := utilization clock_targets scan_shift_sim four_state_sim power_figures gated_flops soft_reset_timing
+OWN_CHECKS := utilization clock_targets scan_shift_sim four_state_sim power_figures gated_flops soft_reset_timing bench_predictors
 
 JOIN_ROWS = mkdir -p $(CHECKS_DIR)/rows; \
 	find $(CHECKS_DIR)/rows -name '*.txt' | sort | xargs cat /dev/null > $(CHECKS_DIR)/pending_rows.txt; \
@@ -15,7 +15,7 @@ define own_check
 	@status=0; scripts/$(1) || status=$$?; $(JOIN_ROWS); exit $$status
 endef
 
-.PHONY: own-checks utilization clock-targets scan-sim four-state power-figures gated-flops soft-reset-timing pending-rows
+.PHONY: own-checks utilization clock-targets scan-sim four-state power-figures gated-flops soft-reset-timing bench-predictors pending-rows
 
 utilization:
 	$(call own_check,utilization)
@@ -37,6 +37,9 @@ gated-flops:
 
 soft-reset-timing:
 	$(call own_check,soft_reset_timing)
+
+bench-predictors:
+	$(call own_check,bench_predictors)
 
 # Every check runs even after a failure, so that all misses are listed.
 own-checks:

@@ -33,11 +33,3 @@ plusargs = [
   "+test=reset_outputs",
   "+test=bist_faults +sram_fault=25a",
 ]
-
-# The third bench's rst_n during BIST once more, on a chip built with two predictors.
-[[extra_bench]]
-top = "repair_tb"
-files = ["tb/fsc_bench_pkg.sv", "tb/fsc_monitor.sv", "tb/repair/repair_tb.sv"]
-inc = ["scripts", "tb/common"]
-defines = ["NUM_PREDICTORS=2"]
-plusargs = ["+test=bist_hard_reset +seed=3"]

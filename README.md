@@ -166,15 +166,15 @@ off.
 ## Use
 
 - `make ci` is the test command, and `.ci/run` calls it: the model's self-test, the testbench and
-  mutants through sign-off, the flow through global placement with its gate, the early sign-off
+  mutants through sign-off, the third bench at two predictors, the flow through global placement with its gate, the early sign-off
   run on the placed database, and the floorplan check.
 - `make place report` builds the flow to a placed database in `build/flow/` and reports timing in
   every mode.
 - `make signoff` rebuilds every stage to the GDS and the hand-off views, then runs the sign-off
   command, its rtl check once more on its own (`make rtl-alone`, which stands in for the full
   run's rtl check, see Status) and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
-  power figures, gated flops, and soft-reset timing, which times the soft reset's clears into the SRAM pins,
-  output pads and registers outside it). The memory BIST of all ten macros on the final netlist is the
+  power figures, gated flops, soft-reset timing, which times the soft reset's clears into the SRAM pins,
+  output pads and registers outside it, and the third bench at two predictors). The memory BIST of all ten macros on the final netlist is the
   sign-off command's gate-level simulation of the bench's bist run.
 - After `make signoff`: `make power-split` splits the power by unit and clock subtree,
   `make interface-timing` gives the board and tester slacks of doc/integration.rst, and
@@ -185,15 +185,17 @@ bench check runs the release bench alone, while its coverage and mutants checks 
 `signoff run signoff/fsc_chip.toml --only coverage` is the quick way to run `sleep_tb` and
 `repair_tb`. Both include `tb/common/chip_bench.svh`, which holds what they share: the register map,
 clocks, pixel jobs, ring access, resets, expected frames and the run's start and end. The third
-bench has eight runs, and a second table builds it with the define `NUM_PREDICTORS=2`, which sets
-the chip's parameter of that name, for a ninth:
+bench has eight runs there. Sign-off builds its mutants at the chip's default parameters, so
+`scripts/bench_predictors` (`make bench-predictors`, in CI and among the own checks) builds the third
+bench with Verilator at `NUM_PREDICTORS` = 2, through the define of that name in
+`scripts/fsc_chip_ports.svh`, and runs `bist_hard_reset` with seeds 3 and 4:
 
 | Run | What it checks |
 |---|---|
 | `+test=abort_gap` | a frame four to six low edges after one aborted after 0 to 8 pixels or by a line error, with the tree stopped, waking or running, and a frame four to six low edges after a whole frame and after BIST; every pixel corrected with its own table word |
 | `+test=empty_frame` | a whole frame, a frame with `pix_frame_valid` high for 1 to 6 edges and no pixel, and a whole frame: `FRAME_COUNT`, `ERROR_COUNT`, `ERROR_STATUS`, frame numbers and key flags |
 | `+test=bist_reset +seed=1`, `+seed=2` | a soft reset at five points of a BIST run, then a table reload, a frame and a whole BIST; the SRAM models stop the run when an enable is high next to a change of `A_BIST_EN` |
-| `+test=bist_hard_reset +seed=1`, `+seed=2`, and `+seed=3` at two predictors | `rst_n` at its shortest length at six points spread over 15,000 cycles of a BIST run started with `ENABLE` at 1, `pix_clk` running or stopped; after each, `ID`, the registers and counters at their reset values, a table reload, a refused frame and a key frame, and at the end a whole BIST; the SRAM models stop the run when an enable is high next to a change of `A_BIST_EN` |
+| `+test=bist_hard_reset +seed=1`, `+seed=2`; `+seed=3`, `+seed=4` at two predictors | `rst_n` at its shortest length at six points spread over 15,000 cycles of a BIST run started with `ENABLE` at 1, `pix_clk` running or stopped; after each, `ID`, the registers and counters at their reset values, a table reload, a refused frame and a key frame, and at the end a whole BIST; the SRAM models stop the run when an enable is high next to a change of `A_BIST_EN` |
 | `+test=reset_outputs` | `rst_n` at its shortest length at the band start and at words 2, 150 and 400 of a band stream, with `out_valid`, `out_band_start` and `out_data` at 0 within 1 ns and while `rst_n` is low; the soft reset at three points of a stream, with the outputs at 0 within eight core cycles until the write of 0; after each, a band frame coded correctly |
 | `+test=bist_faults +sram_fault=25a` | three BIST runs with stuck cells in `u_tab1`, `u_tab3`, `u_tab4`, `u_ref1` and `u_band1`: `bist_done`, `bist_fail` and `BIST_STATUS` naming exactly those macros, and the result cleared by `rst_n` and by the soft reset |
 
