@@ -742,13 +742,44 @@ proc split_slow_clock_nets {limit} {
 # registers of u_band1 sat 0.16 ns behind all others, behind a clock gate and
 # two trim cells, and set the register skew at 0.656 ns. A branch is late
 # where the registers below a delay cell of the tree arrive more than
-# late_margin after the 99th percentile of all registers; its cell comes out,
-# if no sink below it then comes before the earliest register. Only the cell
-# nearest the root of such a chain goes in one round, since arrivals are not
-# timed again in between. A trial that judged branches against the earliest
-# register instead took 22 cells out before the first balance, which put 135
-# back.
+# late_margin after the 99th percentile of all registers, or more than
+# late_spread after their median; its cell comes out, if no sink below it
+# then comes before the earliest register. Only the cell nearest the root of
+# such a chain goes in one round, since arrivals are not timed again in
+# between. A trial that judged branches against the earliest register instead
+# took 22 cells out before the first balance, which put 135 back.
+# The median bar catches a late group too large for the percentile: in
+# repair_flow_2 the 446 registers below the write-back queue's gates arrived
+# up to 3.82 ns against a median near 3.30 ns, behind a chain of three
+# buffers that placement estimates had timed 0.3 ns earlier. A buffer whose
+# loads are all tree nodes and whose driver is a tree buffer within
+# repeater_reach only adds a stage there, so it is a candidate as well.
 set late_margin 0.1
+set late_spread 0.3
+set repeater_reach 40.0
+proc is_repeater {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output_net [[$inst findITerm X] getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {$output_net eq "NULL" || $input_net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [net_loads $output_net] {
+    if {![is_tree_node [$iterm getInst]]} {
+      return 0
+    }
+  }
+  set driver [$input_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  lassign [iterm_xy $driver] driver_x driver_y
+  lassign [iterm_xy [$inst findITerm A]] x y
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y) <= $::repeater_reach}]
+}
+
 proc trim_late_branches {{dry 0}} {
   set block [ord::get_db_block]
   set ::balance_clock core_clk
@@ -766,11 +797,13 @@ proc trim_late_branches {{dry 0}} {
   set arrivals [lsort -real $arrivals]
   set earliest [lindex $arrivals 0]
   set bulk [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
-  puts [format "core_clk registers from %.3f ns, 99th percentile %.3f ns, latest %.3f ns" \
-    $earliest $bulk [lindex $arrivals end]]
+  set median [lindex $arrivals [expr {([llength $arrivals] - 1) / 2}]]
+  set late_bar [expr {min($bulk + $::late_margin, $median + $::late_spread)}]
+  puts [format "core_clk registers from %.3f ns, median %.3f ns, 99th percentile %.3f ns, latest %.3f ns, late after %.3f ns" \
+    $earliest $median $bulk [lindex $arrivals end] $late_bar]
   set candidates {}
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![is_repeater $inst]} {
       continue
     }
     set input_net [[$inst findITerm A] getNet]
@@ -784,7 +817,7 @@ proc trim_late_branches {{dry 0}} {
       continue
     }
     set latest [latest_register $output_net]
-    if {$latest <= $bulk + $::late_margin} {
+    if {$latest <= $late_bar} {
       continue
     }
     lassign [sink_window $output_net] low high
@@ -835,7 +868,7 @@ proc trim_late_branches {{dry 0}} {
     }
     incr removed
   }
-  puts "$removed delay cells taken out of late branches"
+  puts "$removed delay cells and repeaters taken out of late branches"
 }
 
 # ROUNDS
