@@ -871,6 +871,66 @@ proc trim_late_branches {{dry 0}} {
   puts "$removed delay cells and repeaters taken out of late branches"
 }
 
+# SOFT RESET TREE
+# The soft reset's clears must reach the register outputs within a cycle
+# (scripts/soft_reset_timing), but no stage times them, since the clear arcs
+# are off in timing. Placement repair buffers the reset nets for fanout and
+# wire length alone, and in repair_flow_2 chains of up to twelve
+# sg13g2_buf_1 put 7 ns on a clear and its worst path at -2.5 ns. Every
+# buffer behind the gates on the soft reset takes at least sg13g2_buf_4, which
+# brought that path to +0.6 ns on the same extracted wires.
+proc soft_reset_buffers {pin} {
+  set buffers {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend buffers $cell
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend buffers {*}[soft_reset_buffers $output]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc soft_reset_gates {pin} {
+  set gates {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend gates {*}[soft_reset_gates $output]
+      }
+    } elseif {![regexp {^sg13g2_(s?df|dl)} $master]} {
+      lappend gates $cell
+    }
+  }
+  return $gates
+}
+
+proc size_soft_reset_tree {} {
+  set soft_flop [get_cells u_core.u_soft_reset_sync.q*]
+  if {[llength $soft_flop] != 1} {
+    error "[llength $soft_flop] cells match the soft reset flop"
+  }
+  set soft_output [get_pins -of_objects $soft_flop -filter "direction == output"]
+  set buffers [soft_reset_buffers $soft_output]
+  foreach gate [lsort -unique [soft_reset_gates $soft_output]] {
+    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+      lappend buffers {*}[soft_reset_buffers $output]
+    }
+  }
+  set sized 0
+  foreach cell [lsort -unique $buffers] {
+    if {[get_property [get_lib_cells -of_objects $cell] name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [get_full_name $cell] sg13g2_buf_4
+      incr sized
+    }
+  }
+  puts "soft reset tree: [llength [lsort -unique $buffers]] buffers, $sized sized up to sg13g2_buf_4"
+}
+
 # ROUNDS
 # A round's score is the sum of its negative slacks, func and shift, less
 # 0.02 ns for each pin over a slew or capacitance limit and for each clock
@@ -911,6 +971,7 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$round == 1} {
     trim_late_branches
     take_out_sram_aims
+    size_soft_reset_tree
   }
   remove_fillers
   global_route -start_incremental
