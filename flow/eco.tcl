@@ -827,9 +827,12 @@ proc trim_late_branches {{dry 0}} {
     }
     dict set candidates [$inst getName] [list $cell $latest $low]
   }
-  set removed 0
+  # A candidate below another one waits for a later round. All are judged
+  # before any comes out, or the cell below a removed one would find no
+  # candidate above it: in repair_flow_2 whole chains came out at once and
+  # left registers 0.19 ns before the earliest.
+  set chosen {}
   dict for {name figures} $candidates {
-    # A candidate below another one waits for a later round.
     set inst [$block findInst $name]
     set above 0
     set net [[$inst findITerm A] getNet]
@@ -852,10 +855,13 @@ proc trim_late_branches {{dry 0}} {
       }
       set net [$input getNet]
     }
-    if {$above} {
-      continue
+    if {!$above} {
+      lappend chosen $name
     }
-    lassign $figures cell latest low
+  }
+  set removed 0
+  foreach name $chosen {
+    lassign [dict get $candidates $name] cell latest low
     puts [format "%s: registers below up to %.3f ns, earliest sink %.3f ns, against the earliest register %.3f ns; the cell (%.3f ns) comes out" \
       $name $latest $low $earliest $cell]
     if {$dry} {
