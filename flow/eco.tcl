@@ -752,8 +752,11 @@ proc split_slow_clock_nets {limit} {
 # repair_flow_2 the 446 registers below the write-back queue's gates arrived
 # up to 3.82 ns against a median near 3.30 ns, behind a chain of three
 # buffers that placement estimates had timed 0.3 ns earlier. A buffer whose
-# loads are all tree nodes and whose driver is a tree buffer within
-# repeater_reach only adds a stage there, so it is a candidate as well.
+# loads are all tree nodes, and whose driver is a tree buffer of at least its
+# size within repeater_reach, only adds a stage there, so it is a candidate as
+# well. A larger buffer is not: taking out the buf_16 clock_tree_1285 put its
+# loads on the buf_4 that drove it, and every register below came up to
+# 0.1 ns later.
 set late_margin 0.1
 set late_spread 0.3
 set repeater_reach 40.0
@@ -772,7 +775,10 @@ proc is_repeater {inst} {
     }
   }
   set driver [$input_net getFirstOutput]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"
+      || ![regexp {^sg13g2_buf_(\d+)$} [[[$driver getInst] getMaster] getName] -> driver_size]
+      || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]
+      || $driver_size < $size} {
     return 0
   }
   lassign [iterm_xy $driver] driver_x driver_y
