@@ -379,14 +379,14 @@ release GDS in a run of its own (runs/drc_extra_8.txt).
      - Effect on the board or tester
    * - Clock shutdown between frames and the design repairs (next release)
      - RTL, its benches and the tree script on main; the latest development layout is
-       repair_flow_1 (not a release run, runs/repair_flow_1.rst). ``out_clk`` keeps running,
+       repair_flow_2 (not a release run, runs/repair_flow_2.rst). ``out_clk`` keeps running,
        so the host sees no change at the pins, but the forwarded clock takes a branch of its own
-       ahead of the master gate, whose pad input now leads the output registers by 1.178 ns
+       ahead of the master gate, whose pad input now leads the output registers by 1.216 ns
        (flow_8: 1.036 ns)
-     - in that layout the coded output's board setup at 10 pF is +3.810 ns (slow) and its board hold
-       +0.034 ns (fast), against +4.057 and +0.029 ns in flow_8; the readout bus's setup is
-       +0.335 ns (flow_8: +0.695 ns) and the tester inputs' hold in shift mode +0.075 ns at worst
-       (runs/interface_timing_repair_1.txt). The figures of the release run of the change
+     - in that layout the coded output's board setup at 10 pF is +3.756 ns (slow) and its board hold
+       +0.040 ns (fast), against +4.057 and +0.029 ns in flow_8; the readout bus's setup is
+       +0.226 ns (flow_8: +0.695 ns) and the tester inputs' hold in shift mode +0.073 ns at worst
+       (runs/interface_timing_repair_2.txt). The figures of the release run of the change
        replace these, and until then the table above stands for release 1.0 only
    * - Final netlist against the RTL (sign-off's rtl check)
      - open inside the full sign-off run (550 of 6,078 registers reported, through registers that

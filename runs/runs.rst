@@ -225,3 +225,11 @@ reached global or detailed routing.
      - 0
      - 0 router violations, DRC clean
      - 739,152
+   * - repair_flow_2
+     - development build of the RTL of commit 98d11ed (``A_BIST_EN`` guard at ``rst_n``) with the flow of commit 404c537, from the RTL to GDS and views, then the sign-off command with ``--record`` (not a release run): SIGNOFF PASS, 29 checks passed, rtl passed inside the full run; own checks passed but ``clock_targets`` (``u_ref0``'s SRAM clock lead 0.089 ns against the plan's 0.20 ns within 0.1 ns); the first final database had missed clock targets and soft-reset timing, and the ECO stage was mended and run again; power 19.71/9.39/8.50/0.37 mW
+     - +0.226 (sign-off)
+     - 
+     - +0.252 (func, slow); +0.040 (coded output); +0.066 (shift)
+     - 0
+     - 0 router violations, DRC clean
+     - 745,241

@@ -35,7 +35,7 @@ inside the full run it reported 550 of 6,078 registers as differing from the RTL
 registers that synthesis merges, after reading both designs a second time in an optimised form,
 while the same check run alone on the same netlist, RTL and configuration proves every register
 (flow_8 in 150 s; flow_7 in 132 s, flow_6 in 134 s, flow_5 in 82 s). `make rtl-alone`, which
-`make signoff` runs after the full run, stands in for it and passed in flow_8. The full run's
+`make signoff` then ran after the full run, stood in for it and passed in flow_8. The full run's
 `equiv` check proves the final netlist equal to the synthesised one. Tried again on flow_8's
 database, a whole run with `patience = 10` reported the same 550 registers, and runs of the rtl
 check beside one to three other checks, gatesim among them, passed (runs/flow_8.rst). Run flow_9
@@ -43,7 +43,7 @@ then tested whether the check fails only when the machine is shared: one `make s
 fresh clone of commit 053d41b (release 1.0's design, with the row and `make rtl-alone` taken out),
 with the machine to itself from start to end, ended in SIGNOFF FAIL on the same 550 registers after
 3,163 s, with every other check passed. The check alone on its database passed in 113 s
-(runs/flow_9.rst). The row is back, and `make signoff` runs `make rtl-alone` again. On the
+(runs/flow_9.rst). The row came back, and `make signoff` ran `make rtl-alone` again until repair_flow_2 (below). On the
 shutdown's database the check passed in partial runs beside the logic group (135 s) and beside
 the function and logic groups (1,469 s, at ABC's low conflict limit, without the second reading),
 so its verdict follows what else the same run does (runs/rtl_check_shutdown.rst). No release
@@ -85,16 +85,21 @@ failed before it:
   `soft_reset_timing` times the soft reset's assertion through the clear arcs to the SRAM pins, the
   pads and the registers outside it (it found -0.54 ns before the repair).
 
-repair_flow_1 (runs/repair_flow_1.rst), a development run of commit 290c7cf built from the RTL to
-the filled GDS and views, lays out main as it stands. Its ECO is the flow's own stage, with commit
-44f3e72's choice of delay cells for shift-mode hold. No ECO script or patch outside the flow exists,
-so none was left behind. Its sign-off run ended in **SIGNOFF OPEN**. 28 checks passed and only the `rtl` check is open, under its `tool:` row as in release 1.0 (549 of 6,114 registers reported inside the full run).
-`make rtl-alone` passed (112 s), and every own check passed, `soft_reset_timing` included (worst
-setup +0.219 ns, hold +0.557 ns). Every target of the specification is met in that run (right-hand
-column below). Its standard-cell power is 19.84 mW at full load, 9.44 mW in the static scene,
-8.54 mW in the still scene and 0.37 mW idle, 0.65 mW on average at 60 Hz. Release 1.1 is named only
-from its own release run, one `make signoff` from a clean checkout with the machine to itself,
-which has not been made.
+repair_flow_2 (runs/repair_flow_2.rst), a development run built from the RTL of commit 98d11ed
+with the flow of commit 404c537 to the filled GDS and views, lays out main as it stands. Its ECO is
+the flow's own stage, which now also takes stages out of late clock branches judged against the
+median arrival and sizes the soft reset's buffer tree (commits 2ee689a, e904464, 019a774 and
+404c537). No ECO script or patch outside the flow exists, so none was left behind. Its sign-off
+run ended in **SIGNOFF PASS**, with all 29 checks passed. It is a development run beside other work, not `make signoff` from a clean checkout, so the chip is still not signed off. The `rtl` check passed inside both full runs of repair_flow_2, so
+its `tool:` row is out of `signoff/pending` and `make signoff` no longer runs `make rtl-alone`. Every
+own check passed but `clock_targets`, whose plan-level aim for the SRAM clock lead misses at
+`u_ref0` (0.089 ns against 0.20 ns within 0.1 ns, pending row); the specification's insertion and
+skew targets are met. `soft_reset_timing` passed with its worst clear path at +1.609 ns setup and
++0.671 ns hold. Every target of the specification is met in that run (right-hand column below).
+Its standard-cell power is 19.71 mW at full load, 9.39 mW in the static scene, 8.50 mW in the
+still scene and 0.37 mW idle, 0.65 mW on average at 60 Hz. Release 1.1 is named only from its own
+release run, one `make signoff` from a clean checkout with the machine to itself, which has not
+been made.
 
 **Power figures' precision.** Release 1.0's power figures below were read from reports at the
 tool's default three significant digits, with the standard cells taken as the total less pads and
@@ -104,13 +109,13 @@ this way gives 20.12 mW at full load, 9.55 mW static, 8.63 mW still and 2.75 mW 
 (runs/shutdown_flow_3.rst); every target stays met, and the table keeps the figures of the release
 run as recorded.
 
-| Target | Specification | Release 1.0 (flow_8) | Main (repair_flow_1) |
+| Target | Specification | Release 1.0 (flow_8) | Main (repair_flow_2) |
 |---|---|---|---|
-| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | +0.335 ns in func and bist (sign-off); typical +2.766, fast +4.076 |
-| Hold | met at slow and fast | func and bist +0.029 ns (fast), +0.197 ns (slow); shift hold and removal +0.062 ns (fast), +0.145 ns (slow) | func and bist +0.034 ns (fast, `out_valid` at the board), +0.227 ns (slow); shift +0.059 ns (fast), +0.173 ns (slow) |
-| Insertion delay | at most 3.5 ns from the pad | core_clk 3.140 ns to the registers, 3.244 ns to the latest SRAM clock pin; pix_clk 1.332 ns, ring_clk 1.818 ns, extracted | core_clk 3.257 ns to the registers; pix_clk 1.502 ns, ring_clk 1.864 ns |
-| Skew | at most 0.6 ns | core_clk 0.449 ns in func, bist and shift, 0.594 ns with the SRAM clock pins; pix_clk 0.235, ring_clk 0.234 | core_clk 0.497 ns, 0.515 ns with the SRAM clock pins; pix_clk 0.256, ring_clk 0.239 |
-| Clock-pin slew | at most 150 ps at typical | 83.9 ps worst, no pin over | 78.8 ps worst at typical, no pin over |
+| Core clock, setup | 88 MHz (11.36 ns), slow corner | +0.488 ns in func and bist, extracted; typical +2.971, fast +4.215 | +0.226 ns in func and bist (sign-off, `pix_line_valid` into the pixel FIFO); typical +2.686, fast +4.047 |
+| Hold | met at slow and fast | func and bist +0.029 ns (fast), +0.197 ns (slow); shift hold and removal +0.062 ns (fast), +0.145 ns (slow) | func and bist +0.040 ns (fast, `out_valid` at the board), +0.252 ns (slow); shift +0.066 ns (fast), +0.205 ns (slow) |
+| Insertion delay | at most 3.5 ns from the pad | core_clk 3.140 ns to the registers, 3.244 ns to the latest SRAM clock pin; pix_clk 1.332 ns, ring_clk 1.818 ns, extracted | core_clk 3.360 ns to the registers; pix_clk 1.458 ns, ring_clk 1.968 ns |
+| Skew | at most 0.6 ns | core_clk 0.449 ns in func, bist and shift, 0.594 ns with the SRAM clock pins; pix_clk 0.235, ring_clk 0.234 | core_clk 0.583 ns, 0.588 ns with the SRAM clock pins; pix_clk 0.201, ring_clk 0.279 |
+| Clock-pin slew | at most 150 ps at typical | 83.9 ps worst, no pin over | 93.8 ps worst at typical, no pin over |
 | Band cycles, first to last word | at most 1,408 | 1,310 (bench) | 1,310 (bench) |
 | Band latency, last pixel to first word | at most 16 core cycles | 12 (bench) | 12 (bench) |
 | Logic cells (sign-off count) | about 31,000 | 32,113 at NUM_PREDICTORS = 6 (synthesis) | 32,173 at NUM_PREDICTORS = 6 |
@@ -118,14 +123,14 @@ run as recorded.
 | Die area | at most 16,467,364 um2 | 16,467,364 um2 (4,058 um square) | 16,467,364 um2 |
 | Flops behind a clock gate | at least 90% | 98.1% of 6,076 | 99.4% of 6,106 |
 | Idle power / full load | at most 15% | 2.69 mW, 13.4% | 0.37 mW, 1.9% |
-| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | 9.44 mW, 47.6% at 90.7% skipped; still scene 8.54 mW, 43.0% |
+| Static scene power / full load | at most 50% at 90% or more of tiles skipped | 9.51 mW, 47.3% at 90.7% skipped; the still scene (98.0% skipped) 8.67 mW, 43.1% | 9.39 mW, 47.7% at 90.7% skipped; still scene 8.50 mW, 43.1% |
 | SRAM idle power / full load | at most 5% each | 2.89% worst (``u_tab4``) | 2.90% worst (`u_tab4`) |
-| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.72 mW (sign-off power check) | standard cells 19.84 mW (typical, extracted); whole chip 64.30 mW (sign-off power check) |
-| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | 0.25% (sign-off's ir check); 0.86% VDD, 0.67% VSS at the BIST activity |
+| Full-load power | reported | standard cells 20.10 mW (typical, extracted); whole chip 65.72 mW (sign-off power check) | standard cells 19.71 mW (typical, extracted); whole chip 65.23 mW (sign-off power check) |
+| Static IR drop at 1.25 x full load | at most 2% | 0.25% (sign-off's ir check); 0.78% VDD, 0.62% VSS at the BIST activity | 0.25% (sign-off's ir check); 0.82% VDD, 0.64% VSS at the BIST activity |
 | Electrical | no pin over a limit | none over a limit in any mode or corner | none over a limit in any mode or corner |
 | Scan chains | four, shift on the final netlist | 4 x 1,515 flops shift through | 4 chains of 1,520 to 1,521 flops shift through |
 | DRC, LVS | clean | clean (the kit's DRC deck as at its release); clean with its extra rules too, in a run of its own on this GDS (runs/drc_extra_8.txt) | clean (the kit's deck as at its release); the extra rules were not run on this GDS |
-| Final netlist against the RTL | proved | open inside the full sign-off run; the same check alone proves every register (`tool:` row) | open inside the full sign-off run; the same check alone proves every register (`tool:` row) |
+| Final netlist against the RTL | proved | open inside the full sign-off run; the same check alone proves every register (`tool:` row) | proved inside the full sign-off run (6,229 of 6,229 registers) |
 
 The power figures are at the typical corner on the final database with its extracted SPEF; the
 windows are in runs/flow_7.rst (flow_8 repeats flow_7's design and figures), and the latest split by
@@ -171,8 +176,7 @@ off.
 - `make place report` builds the flow to a placed database in `build/flow/` and reports timing in
   every mode.
 - `make signoff` rebuilds every stage to the GDS and the hand-off views, then runs the sign-off
-  command, its rtl check once more on its own (`make rtl-alone`, which stands in for the full
-  run's rtl check, see Status) and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
+  command and the own checks (`make own-checks`: utilization, clock targets, scan shift, four-state,
   power figures, gated flops, soft-reset timing, which times the soft reset's clears into the SRAM pins,
   output pads and registers outside it, and the third bench at two predictors). The memory BIST of all ten macros on the final netlist is the
   sign-off command's gate-level simulation of the bench's bist run.
